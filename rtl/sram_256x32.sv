@@ -1,0 +1,28 @@
+// Table and range-buffer SRAM wrapper
+
+module sram_256x32 (
+  input  logic        clk,
+  input  logic        csb,
+  input  logic        web,
+  input  logic [3:0]  wmask,
+  input  logic [7:0]  addr,
+  input  logic [31:0] din,
+  output logic [31:0] dout
+);
+
+  // tie off the read-only port 1
+  sky130_sram_1kbyte_1rw1r_32x256_8 u_macro (
+    .clk0   (clk),
+    .csb0   (csb),
+    .web0   (web),
+    .wmask0 (wmask),
+    .addr0  (addr),
+    .din0   (din),
+    .dout0  (dout),
+    .clk1   (1'b0),
+    .csb1   (1'b1),
+    .addr1  (8'd0),
+    .dout1  ()
+  );
+
+endmodule
