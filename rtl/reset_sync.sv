@@ -1,0 +1,26 @@
+// Reset synchronizer
+
+module reset_sync (
+  input  logic clk,
+  input  logic rst_n_in,
+  input  logic test_mode,
+  output logic rst_n_out
+);
+
+  logic released;
+
+  // assert at once, release two edges after the port
+  sync_bit #(
+    .RESET_VALUE (1'b0)
+  ) u_release (
+    .clk   (clk),
+    .rst_n (rst_n_in),
+    .d     (1'b1),
+    .q     (released)
+  );
+
+  // Pass the port straight through in test mode, so that a scan shift never
+  // resets the chains through the synchronizer flops.
+  assign rst_n_out = test_mode ? rst_n_in : released;
+
+endmodule
