@@ -184,10 +184,13 @@ ring_rst_n              the node forwards nothing and drops the frame in progres
 Each reset must be asserted for at least four periods of its own clock, with the
 clock running. After the later of ``smp_rst_n`` and ``core_rst_n`` ends, samples
 are accepted again within 300 ns; a sample or start before then is discarded
-and not counted. After ``ring_rst_n`` ends, frames that start three or more
-``ring_clk`` cycles later are handled; one that starts in the first two cycles
-is dropped. After ``core_rst_n`` ends, ring accesses answer OK once the ring side
-has seen the core live, within six ``ring_clk`` cycles.
+and not counted. After ``ring_rst_n`` rises, a frame whose first byte is
+sampled at the first, second or third rising edge of ``ring_clk`` is dropped;
+from the fourth edge on, frames are handled. After ``core_rst_n`` ends, ring accesses answer OK once the ring side
+has seen the core live, within six ``ring_clk`` cycles. If an access was in flight
+across the core reset, the ring side first waits for that frame's deadline,
+answers TIMEOUT and withdraws the request, so the core comes live within six
+cycles after that deadline instead.
 
 In ``test_mode`` every reset synchronizer passes its reset port straight
 through, so that scan shift is not disturbed; the tester holds the resets

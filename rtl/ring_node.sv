@@ -164,9 +164,10 @@ module ring_node
   // input stage: a read's byte 4 is then loaded into the output register,
   // and a write ends before the next frame's first issue point, so two
   // accesses never share the result register. An answer in that cycle still
-  // counts.
+  // counts. Withdraw only at the deadline: a core reset that ends before the
+  // core takes the request still lets the access run and answer OK.
   assign deadline = wait_count == 4'd0;
-  assign issue_withdraw = waiting & ~answer_valid & (deadline | ~core_live);
+  assign issue_withdraw = waiting & ~answer_valid & deadline;
 
   always_comb begin
     code_now = result_code;
