@@ -119,9 +119,9 @@ address  name            type  fields
 0x0004   ABORTED         R/C   [15:0] captures aborted, saturating; a write clears it
 0x0005   JOBS            R/C   [15:0] jobs completed (bank handed over), saturating; a write
                                clears it
-0x0006   WINDOW_CYCLES   R     [31:0] core cycles from the start of a window's first pass to
-                               the start of the next window's first pass, last measured; 0
-                               after reset
+0x0006   WINDOW_CYCLES   R     [31:0] core cycles of the last finished window, from the start
+                               of its first pass to the end of its last pass (where the next
+                               window's first pass starts); 0 after reset
 0x0007   ID              R     [31:16] 0x0FD2, [15:8] 0x01, [7:0] LANES
 0x0010   ZOOM_START      RW    [31:0] F, pending
 0x0011   ZOOM_STEP       RW    [31:0] S, pending

@@ -3,7 +3,7 @@
 package ofdr_pkg;
 
   // lanes and passes
-  localparam int LANES = 4;
+  localparam int LANES = 3;
   localparam int BINS = 64;
   localparam int PASSES = (BINS + LANES - 1) / LANES;
   localparam int RECORD = 4096;
