@@ -67,9 +67,9 @@ Samples
 
 The resampler may send one sample in every ``smp_clk`` cycle, and there is no
 ready signal. A sweep is captured only when the engine is enabled and the sweep
-buffer is free. At the full sample rate a 4,096-sample record takes 65.5 us. At
-four lanes a window takes at most 65,792 core cycles (0.774 ms), so a job of
-four windows keeps the sweep buffer for about 3.1 ms. Sweep starts in that time
+buffer is free. At the full sample rate a 4,096-sample record takes 65.5 us. With
+three lanes a window takes 90,156 core cycles (1.06 ms), so a job of four
+windows keeps the sweep buffer for about 4.2 ms. Sweep starts in that time
 are dropped and counted in ``DROPPED``.
 
 Spectrum stream

@@ -634,30 +634,29 @@ A project script simulates a shift through each chain on the final netlist.
 Sizes
 -----
 
-The figures below are the planned size, an estimate of logic cells at synthesis
-with four lanes. The trial synthesis counts the cells of each unit, and its
-counts then replace this table.
+The plan estimated about 30,000 logic cells at four lanes, with 2,600 cells a
+lane. The trial synthesis (run 1 in ``runs/``) measured the units with the
+flow's own settings, which map every adder as a Kogge-Stone tree so that the
+slow corner meets 85 MHz:
 
-==========================================  ===================
-unit                                        planned cells
-==========================================  ===================
-lanes, 4 x 2,600                            10,400
-gauge unit                                  8,000
-post-chirp and drain                        2,800
-chirp generator                             2,200
-ring node and configuration                 2,200
-ingress                                     1,400
-pre-chirp                                   1,200
-control, sweep and range buffer logic       1,500
-total                                       about 30,000
-==========================================  ===================
+==========================================  ===========  ============
+unit                                        plan         measured
+==========================================  ===========  ============
+one lane                                    2,600        10,250
+gauge unit (store, butterfly, control)      8,000        16,163
+post-chirp and drain                        2,800        4,513
+chirp generator and tables                  2,200        5,727
+pre-chirp                                   1,200        4,833
+ring node, handshake and registers          2,200        2,430
+ingress                                     1,400        623
+control, sweep and range buffer logic       1,500        1,564
+==========================================  ===========  ============
 
-``LANES`` is set after the trial synthesis, within 3 to 5, to the value whose
-cell count comes nearest the requirement's 40,000. By this estimate five lanes
-(about 32,600 cells) would come nearest. No logic is added to reach a size.
-
-If the count at the chosen ``LANES`` is still far from 40,000, this section
-records the corrected size.
+The whole design then has about 88,600 cells at five lanes, 78,400 at four and
+66,700 at three. ``LANES`` is set within 3 to 5 to the value nearest the
+requirement's 40,000, which is 3. The planned size of the block is therefore
+corrected to about 66,700 logic cells at three lanes. No logic is added or cut
+to reach a size.
 
 The specification's cell limit is 80,000, twice the requirement's 40,000, and
 sign-off accepts up to 1.5 times that many synthesized cells. This ceiling only
@@ -695,7 +694,7 @@ figure              meaning                                                    b
 ``lanes``           ``LANES`` from the package                                 3 to 5
 ==================  =========================================================  ======================================
 
-At four lanes a window thus takes at most 16 x 4,112 = 65,792 core cycles.
+With three lanes a window takes 22 passes of 4,098 cycles, 90,156 core cycles.
 
 Project scripts cover what the testbench does not: the scan shift simulation, a
 short four-state simulation in which no control output is unknown after reset,
