@@ -87,7 +87,8 @@
       "+test=reset_core",
       "+test=reset_smp",
       "+test=reset_ring",
-      "+test=reset_all"
+      "+test=reset_all",
+      "+test=slow_core"
     ]
   },
   "spec": "doc/specification.rst",

@@ -38,7 +38,6 @@ module ofdr_engine_tb;
   localparam logic [7:0] WRITE = 8'h01;
   localparam logic [7:0] READ = 8'h02;
   localparam logic [7:0] ANY_OUTCOME = 8'h00;
-  localparam logic [7:0] NOT_RETURNED = 8'h00;
   localparam logic [7:0] MUST_DROP = 8'hFF;
 
   // Space between pipelined accesses: the next byte 7 arrives after the previous status byte has left.
@@ -52,6 +51,20 @@ module ofdr_engine_tb;
   localparam real SMP_PERIOD = 16.0;
   localparam real RING_PERIOD = 50.0;
   localparam real LINK_NS = 300.0;
+
+  // table writes swept across the end of a capture
+  localparam int IDLE_SWEEP = 65;
+  localparam int IDLE_FIRST_CYCLE = 6;
+  localparam real IDLE_STEP_NS = 5.0;
+
+  // slow core run: a period that no ring edge meets exactly
+  localparam real SLOW_CORE_PERIOD = 29.3;
+  localparam int SLOW_WORDS = 256;
+
+  // reset domains
+  localparam int RESET_RING = 0;
+  localparam int RESET_CORE = 1;
+  localparam int RESET_SMP = 2;
 
   // stream ready patterns
   localparam int READY_ALWAYS = 0;
@@ -593,8 +606,8 @@ module ofdr_engine_tb;
     ring.wait_frame(serial, status, rdata);
   endtask
 
-  // Assert a core or ring reset of the given length at an offset from an edge of a write frame.
-  task automatic reset_in_access(input bit core, input logic [15:0] address, input logic [31:0] data,
+  // Assert a reset of the given length at an offset from an edge of a write frame.
+  task automatic reset_in_access(input int domain, input logic [15:0] address, input logic [31:0] data,
                                  input int cycle, input real offset_ns, input real length_ns,
                                  output logic [7:0] status);
     int unsigned serial;
@@ -611,11 +624,11 @@ module ofdr_engine_tb;
         if (reset_time > $realtime) begin
           #(reset_time - $realtime);
         end
-        if (core) begin
-          pulse_core_reset(length_ns);
-        end else begin
-          pulse_ring_reset(length_ns);
-        end
+        case (domain)
+          RESET_CORE: pulse_core_reset(length_ns);
+          RESET_SMP: pulse_smp_reset(length_ns);
+          default: pulse_ring_reset(length_ns);
+        endcase
       end
     join
     ring.wait_frame(serial, status, rdata);
@@ -1075,7 +1088,7 @@ module ofdr_engine_tb;
 
     step("TIMEOUT: core reset from byte 7 over the issue of the access");
     write_reg(REG_ZOOM_START, 32'h0);
-    reset_in_access(1'b1, REG_ZOOM_START, 32'h7117_0001, 7, 1.0, 2.4 * RING_PERIOD, status);
+    reset_in_access(RESET_CORE, REG_ZOOM_START, 32'h7117_0001, 7, 1.0, 2.4 * RING_PERIOD, status);
     check(status == STATUS_TIMEOUT, $sformatf("write with a core reset after byte 7 answered %s, expected TIMEOUT",
                                               ring.status_name(status)));
     wait_recovered();
@@ -1101,8 +1114,8 @@ module ofdr_engine_tb;
     step("ring reset inside a frame for this node");
     for (int cycle = 0; cycle <= 22; cycle += 2) begin
       read_reg(REG_ZOOM_START, previous);
-      reset_in_access(1'b0, REG_ZOOM_START, 32'hC000_0000 + 32'(cycle), cycle, 5.0 + cycle, 4.0 * RING_PERIOD,
-                           status);
+      reset_in_access(RESET_RING, REG_ZOOM_START, 32'hC000_0000 + 32'(cycle), cycle, 5.0 + cycle,
+                      4.0 * RING_PERIOD, status);
       read_reg(REG_ZOOM_START, data);
       if (cycle < 7) begin
         check(data === previous, $sformatf("ring reset at byte %0d: write applied (0x%08h)", cycle, data));
@@ -1117,19 +1130,13 @@ module ofdr_engine_tb;
     write_reg(REG_ZOOM_START, 32'h1);
     ring_reset_then_write(1, RING_NODE_ID, REG_ZOOM_START, 32'hE000_0001, MUST_DROP, status);
     ring_reset_then_write(2, RING_NODE_ID, REG_ZOOM_START, 32'hE000_0002, MUST_DROP, status);
-    expect_reg(REG_ZOOM_START, 32'h1, "frames in the first two cycles after a ring reset not executed");
-    ring_reset_then_write(3, RING_NODE_ID, REG_ZOOM_START, 32'hE000_0003, ANY_OUTCOME, status);
-    check(status inside {STATUS_OK, NOT_RETURNED}, $sformatf("frame at the third edge after a ring reset answered %s",
-                                                             ring.status_name(status)));
-    expect_reg(REG_ZOOM_START, status == STATUS_OK ? 32'hE000_0003 : 32'h1,
-               $sformatf("frame at the third edge after a ring reset %s", ring.status_name(status)));
-    $display("[%0t] ring: a frame at the third edge after a ring reset is %s", $realtime,
-             status == STATUS_OK ? "handled" : "dropped");
+    ring_reset_then_write(3, RING_NODE_ID, REG_ZOOM_START, 32'hE000_0003, MUST_DROP, status);
+    expect_reg(REG_ZOOM_START, 32'h1, "frames at the first three edges after a ring reset not executed");
     ring_reset_then_write(4, RING_NODE_ID, REG_ZOOM_START, 32'hE000_0004, STATUS_OK, status);
-    expect_reg(REG_ZOOM_START, 32'hE000_0004, "frame three cycles after a ring reset executed");
+    expect_reg(REG_ZOOM_START, 32'hE000_0004, "frame at the fourth edge after a ring reset executed");
     ring_reset_then_write(1, 8'h11, REG_ZOOM_START, 32'hE000_0005, MUST_DROP, status);
     ring_reset_then_write(2, 8'h12, REG_ZOOM_START, 32'hE000_0006, MUST_DROP, status);
-    ring_reset_then_write(3, 8'h13, REG_ZOOM_START, 32'hE000_0007, ANY_OUTCOME, status);
+    ring_reset_then_write(3, 8'h13, REG_ZOOM_START, 32'hE000_0007, MUST_DROP, status);
     ring_reset_then_write(4, 8'h14, REG_ZOOM_START, 32'hE000_0008, ANY_OUTCOME, status);
 
     step("frames during a ring reset");
@@ -1143,7 +1150,136 @@ module ofdr_engine_tb;
     join
     ring.idle(3);
     expect_reg(REG_ZOOM_START, 32'hE000_0004, "frame sent during a ring reset not executed");
+
+    step("table writes as a capture ends");
+    table_write_at_idle();
     $display("[%0t] ring: %0d frames, %0d bytes forwarded", $realtime, ring.sent_frames, ring.forwarded_bytes);
+  endtask
+
+  // A table write that meets the end of a capture is performed whole (OK) or not at all (REFUSED). A sample
+  // reset ends the capture at an offset from the write frame that moves by IDLE_STEP_NS each time.
+  task automatic table_write_at_idle();
+    logic [7:0] status;
+    logic [31:0] data;
+    logic [31:0] old_word;
+    logic [31:0] value;
+    logic [15:0] address;
+    int unsigned aborted;
+    int unsigned performed;
+    int unsigned refused;
+    string outcomes;
+
+    read_reg(REG_ABORTED, data);
+    aborted = data;
+    performed = 0;
+    refused = 0;
+    outcomes = "";
+    for (int k = 0; k < IDLE_SWEEP; k++) begin
+      address = WINDOW_BASE + 16'(k);
+      read_reg(address, old_word);
+      value = old_word ^ ($urandom | 32'h1);
+
+      // capture running, engine disabled
+      write_reg(REG_CTRL, 32'h1);
+      queue_junk(4);
+      wait_samples();
+      write_reg(REG_CTRL, 32'h0);
+      expect_status(8'hFF, (1 << ST_LINK) | (1 << ST_CAPTURE), "capture running while disabled");
+
+      reset_in_access(RESET_SMP, address, value, IDLE_FIRST_CYCLE, real'(k) * IDLE_STEP_NS, 4.0 * SMP_PERIOD,
+                      status);
+      #(LINK_NS);
+      expect_status(8'hFF, 1 << ST_LINK, "capture ended by a sample reset");
+      read_reg(address, data);
+      outcomes = {outcomes, status == STATUS_OK ? "+" : "-"};
+      if (status == STATUS_OK) begin
+        performed++;
+        check(data === value, $sformatf("table write %0.1f ns into the sweep answered OK, but reads 0x%08h, not 0x%08h",
+                                        real'(k) * IDLE_STEP_NS, data, value));
+      end else begin
+        refused++;
+        check(status == STATUS_REFUSED && data === old_word,
+              $sformatf("table write %0.1f ns into the sweep answered %s, word 0x%08h (was 0x%08h, written 0x%08h)",
+                        real'(k) * IDLE_STEP_NS, ring.status_name(status), data, old_word, value));
+      end
+    end
+    expect_reg(REG_ABORTED, aborted + IDLE_SWEEP, "every capture ended by a sample reset is counted");
+    $display("[%0t] ring: table writes around the end of a capture, performed (+) or refused (-) by offset: %s",
+             $realtime, outcomes);
+    check(performed != 0 && refused != 0, "the table write sweep never crossed the end of a capture");
+  endtask
+
+  // Ring accesses with the core clock at 34 MHz, outside the specified clocks. The answer that the core holds
+  // must reach the ring whatever the clock ratio. The ring side may give up on a slow answer (TIMEOUT), but most
+  // accesses must still answer, so that the data checks are not vacuous.
+  task automatic test_slow_core();
+    int unsigned serial [2 * SLOW_WORDS];
+    logic [31:0] words [SLOW_WORDS];
+    bit known [SLOW_WORDS];
+    logic [7:0] expected;
+    logic [7:0] status;
+    logic [31:0] data;
+    logic [15:0] address;
+    int unsigned timeouts;
+    int unsigned accesses;
+
+    start_up();
+    timeouts = 0;
+
+    step("register writes and reads");
+    for (int i = 0; i < 16; i++) begin
+      address = REG_ZOOM_START + 16'(i % 4);
+      words[i] = $urandom;
+      ring.access(WRITE, address, words[i], status, data);
+      slow_answer(status, STATUS_OK, $sformatf("write 0x%04h", address), timeouts);
+      known[i] = status == STATUS_OK;
+      ring.access(READ, address, $urandom, status, data);
+      slow_answer(status, STATUS_OK, $sformatf("read 0x%04h", address), timeouts);
+      check(!known[i] || status != STATUS_OK || data === (words[i] & SETTING_MASK[i % 4]),
+            $sformatf("slow core: 0x%04h reads 0x%08h after a write of 0x%08h", address, data, words[i]));
+    end
+
+    step("table writes");
+    for (int i = 0; i < SLOW_WORDS; i++) begin
+      words[i] = $urandom & 32'h0FFF_0FFF;
+      ring.post(WRITE, slow_table_address(i), words[i], ANY_OUTCOME, 1'b0, 32'h0, BULK_GAP, serial[i]);
+    end
+    for (int i = 0; i < SLOW_WORDS; i++) begin
+      ring.wait_frame(serial[i], status, data);
+      slow_answer(status, STATUS_OK, $sformatf("table write %0d", i), timeouts);
+      known[i] = status == STATUS_OK;
+    end
+
+    step("table reads between unmapped reads");
+    for (int i = 0; i < SLOW_WORDS; i++) begin
+      ring.post(READ, slow_table_address(i), $urandom, ANY_OUTCOME, known[i], words[i], BULK_GAP, serial[2 * i]);
+      ring.post(READ, 16'h0008, $urandom, ANY_OUTCOME, 1'b0, 32'h0, BULK_GAP, serial[2 * i + 1]);
+    end
+    for (int i = 0; i < 2 * SLOW_WORDS; i++) begin
+      ring.wait_frame(serial[i], status, data);
+      expected = i % 2 == 0 ? STATUS_OK : STATUS_BAD;
+      slow_answer(status, expected, $sformatf("%s read %0d", i % 2 == 0 ? "table" : "unmapped", i / 2), timeouts);
+    end
+
+    accesses = 32 + 3 * SLOW_WORDS;
+    $display("[%0t] slow_core: %0d accesses, %0d timed out", $realtime, accesses, timeouts);
+    check(timeouts * 4 < accesses, $sformatf("slow core: %0d of %0d accesses timed out", timeouts, accesses));
+  endtask
+
+  // chirp and window words in turn
+  function automatic logic [15:0] slow_table_address(input int i);
+    return (i % 2 == 0 ? CHIRP_BASE : WINDOW_BASE) + 16'(i / 2);
+  endfunction
+
+  // an answer with a slow core: the expected code, or TIMEOUT
+  task automatic slow_answer(input logic [7:0] status, input logic [7:0] expected, input string what,
+                             inout int unsigned timeouts);
+    if (status == STATUS_TIMEOUT) begin
+      timeouts++;
+    end else begin
+      check(status == expected, $sformatf("slow core: %s answered %s, expected %s", what, ring.status_name(status),
+                                          ring.status_name(expected)));
+    end
   endtask
 
   // core reset alone in each phase
@@ -1191,7 +1327,7 @@ module ofdr_engine_tb;
     configure();
 
     step("core reset during a ring access");
-    reset_in_access(1'b1, REG_ZOOM_START, 32'h7117_0002, 7, 1.0, 2.4 * RING_PERIOD, status);
+    reset_in_access(RESET_CORE, REG_ZOOM_START, 32'h7117_0002, 7, 1.0, 2.4 * RING_PERIOD, status);
     check(status == STATUS_TIMEOUT, $sformatf("write with a core reset after byte 7 answered %s, expected TIMEOUT",
                                               ring.status_name(status)));
     wait_recovered();
@@ -1362,7 +1498,8 @@ module ofdr_engine_tb;
     for (int cycle = 6; cycle <= 24; cycle++) begin
       read_reg(REG_ZOOM_START, previous);
       value = $urandom;
-      reset_in_access(1'b0, REG_ZOOM_START, value, cycle, (cycle % 2 == 1) ? 31.0 : 9.0, 4.0 * RING_PERIOD, status);
+      reset_in_access(RESET_RING, REG_ZOOM_START, value, cycle, (cycle % 2 == 1) ? 31.0 : 9.0, 4.0 * RING_PERIOD,
+                      status);
       read_reg(REG_ZOOM_START, data);
       check(data === previous || data === value,
             $sformatf("ring reset at cycle %0d of a write: ZOOM_START 0x%08h, neither 0x%08h nor 0x%08h", cycle, data,
@@ -1378,7 +1515,8 @@ module ofdr_engine_tb;
     for (int cycle = 6; cycle <= 24; cycle++) begin
       pending = current_is_case ? quiet : case_regs;
       write_settings(pending);
-      reset_in_access(1'b0, REG_COMMIT, $urandom, cycle, (cycle % 2 == 1) ? 13.0 : 37.0, 4.0 * RING_PERIOD, status);
+      reset_in_access(RESET_RING, REG_COMMIT, $urandom, cycle, (cycle % 2 == 1) ? 13.0 : 37.0, 4.0 * RING_PERIOD,
+                      status);
       for (int i = 0; i < 4; i++) begin
         read_reg(REG_COMMITTED + 16'(i), committed[i]);
       end
@@ -1455,7 +1593,7 @@ module ofdr_engine_tb;
     wait_recovered();
     expect_reg(REG_ABORTED, 32'h1, "minimum sample reset aborts the capture");
     expect_status(8'hFF, 8'h81, "after a minimum sample reset");
-    reset_in_access(1'b0, REG_COMMIT, $urandom, 4, 11.0, 4.0 * RING_PERIOD, status);
+    reset_in_access(RESET_RING, REG_COMMIT, $urandom, 4, 11.0, 4.0 * RING_PERIOD, status);
     expect_committed(case_regs, "after a minimum ring reset");
 
     step("sample and core resets across a sample crossing");
@@ -1490,7 +1628,8 @@ module ofdr_engine_tb;
     step("core resets across a ring access");
     for (int k = -10; k < 26; k++) begin
       offset = real'(k) * 10.0 + 3.0;
-      reset_in_access(1'b1, REG_ZOOM_START, 32'hAB00_0000 + 32'(k + 10), 7, offset, 4.0 * core_period, status);
+      reset_in_access(RESET_CORE, REG_ZOOM_START, 32'hAB00_0000 + 32'(k + 10), 7, offset, 4.0 * core_period,
+                      status);
       ring.idle(8);
       read_reg(REG_ZOOM_START, data);
       $display("[%0t] reset_all: core reset %0.1f ns from byte 7 of a write: %s, ZOOM_START 0x%08h", $realtime,
@@ -1572,7 +1711,7 @@ module ofdr_engine_tb;
       test = "workload";
     end
     case (test)
-      "ring": limit_ms = 0.5;
+      "ring": limit_ms = 1.5;
       "workload", "full": limit_ms = 8.0;
       default: limit_ms = 6.0;
     endcase
@@ -1596,6 +1735,9 @@ module ofdr_engine_tb;
     if ($value$plusargs("seed=%d", seed)) begin
       void'($urandom(seed));
     end
+    if (test == "slow_core") begin
+      core_period = SLOW_CORE_PERIOD;
+    end
     $display("[%0t] test %s, core period %0.3f ns, %0d lanes, %0d passes", $realtime, test, core_period, LANES,
              PASSES);
     case (test)
@@ -1606,6 +1748,7 @@ module ofdr_engine_tb;
       "edge": test_case("edge");
       "full": test_case("full");
       "ring": test_ring();
+      "slow_core": test_slow_core();
       "reset_core": test_reset_core();
       "reset_smp": test_reset_smp();
       "reset_ring": test_reset_ring();

@@ -17,11 +17,10 @@ module ring_agent
 
   localparam logic [7:0] COMMAND_READ = 8'h02;
 
-  // A frame that starts at the third edge after a ring reset lies between the interface's two promises
-  // (dropped in the first two cycles, handled from three cycles on), so it may go either way, but whole.
+  // A frame whose first byte is sampled at one of the first three edges after a ring reset is dropped.
   localparam int DROP = 0;
   localparam int HANDLE = 1;
-  localparam int EITHER = 2;
+  localparam int DROP_EDGES = 3;
 
   // Outcome of a frame that did not leave whole (no status byte seen).
   localparam logic [7:0] NOT_RETURNED = 8'h00;
@@ -130,8 +129,9 @@ module ring_agent
     bit expect_valid;
 
     cycle++;
+    // A pulse that starts and ends between two edges makes this edge the first after the release.
     if (!ring_rst_n || reset_event) begin
-      since_release = 0;
+      since_release = ring_rst_n ? 1 : 0;
       epoch++;
       reset_event = 1'b0;
     end else begin
@@ -152,10 +152,8 @@ module ring_agent
         end
         frame_start[current_frame] = cycle;
         frame_epoch[current_frame] = epoch;
-        if (!ring_rst_n || since_release < 3) begin
+        if (!ring_rst_n || since_release <= DROP_EDGES) begin
           frame_mode[current_frame] = DROP;
-        end else if (since_release == 3) begin
-          frame_mode[current_frame] = EITHER;
         end else begin
           frame_mode[current_frame] = HANDLE;
         end
@@ -184,9 +182,6 @@ module ring_agent
       f = history_frame[back];
       i = history_index[back];
       if (history_valid[back]) begin
-        if (frame_mode[f] == EITHER && i == 0) begin
-          frame_mode[f] = out_valid ? HANDLE : DROP;
-        end
         if (frame_mode[f] == HANDLE && frame_epoch[f] == epoch) begin
           expect_valid = 1'b1;
         end else begin
