@@ -696,6 +696,15 @@ figure              meaning                                                    b
 
 With three lanes a window takes 22 passes of 4,098 cycles, 90,156 core cycles.
 
+One run, ``slow_core``, runs the core clock at 29.3 ns. The ring handshake must
+not depend on the clock ratio, and at this ratio an acknowledge raised before
+its answer is held shows at the ring port, which the synchronizer hides at
+85 MHz. Two mutants survive every run and are kept as known misses: the
+sequencer's ``state == SETUP`` compare with one bit stuck (it differs only when
+a counter that is always 0 there is 7, so it changes no output), and a lane
+clock gate's enable stuck at 1 (it costs power only, because every gated
+register is reloaded before it is used).
+
 Project scripts cover what the testbench does not: the scan shift simulation, a
 short four-state simulation in which no control output is unknown after reset,
 and the clock trunk and clock slew checks.
