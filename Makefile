@@ -1,0 +1,125 @@
+# ofdr_engine build
+
+ifeq ($(strip $(FLOW_HOME)),)
+$(error FLOW_HOME is not set: point it at OpenROAD-flow-scripts' flow folder)
+endif
+
+SHELL := /usr/bin/env bash
+.SHELLFLAGS := -o pipefail -ec
+
+FLOW_DIR ?= build/flow
+INPUTS = $(FLOW_DIR)/inputs
+PLAN = $(FLOW_DIR)/plan
+RESULTS = $(FLOW_DIR)/results/sky130hd/ofdr_engine/base
+LOGS = $(FLOW_DIR)/logs/sky130hd/ofdr_engine/base
+NUM_CORES ?= 6
+PYTHON ?= python3
+export TMPDIR = /tmp
+
+RTL_FILES ?= $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' design.json)
+SDC ?= flow/constraints/ofdr_engine.sdc
+STAGES = common synth floorplan place cts route
+SOURCES = design.json $(RTL_FILES) $(SDC) flow/config.mk flow/stages.mk \
+  flow/floorplan/make_floorplan.py $(wildcard flow/hooks/*.tcl) \
+  $(wildcard flow/constraints/*.sdc) $(wildcard flow/grade/*.tcl)
+
+# The flow reruns a stage when an input is newer than its result, so inputs
+# are copied only when their content changes.
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile -f $(CURDIR)/$(INPUTS)/flow/stages.mk \
+  DESIGN_CONFIG=$(CURDIR)/$(INPUTS)/flow/config.mk WORK_HOME=$(CURDIR)/$(FLOW_DIR) \
+  PLAN_DIR=$(CURDIR)/$(PLAN) NUM_CORES=$(NUM_CORES) RTL_FILES="$(RTL_FILES)" \
+  SDC_FILE=$(CURDIR)/$(INPUTS)/ofdr_engine.sdc
+
+.PHONY: views inputs synth plan floorplan place cts route final ci-place check-floorplan image \
+  check-floorplan-bad
+
+# run-time copies of the SRAM views
+views:
+	$(PYTHON) flow/scripts/copy_sram_views.py --output build/views
+	$(PYTHON) flow/scripts/copy_sram_lef.py --output build/views
+
+inputs: views
+	@mkdir -p $(INPUTS)/stage $(PLAN)
+	@for file in $(SOURCES) build/views/*; do \
+	  mkdir -p $(INPUTS)/$$(dirname $$file); \
+	  cmp -s $$file $(INPUTS)/$$file || { cp $$file $(INPUTS)/$$file; echo "input changed: $$file"; }; \
+	done
+	@# split the settings by stage, so that a change reruns only its own stage on
+	@for stage in $(STAGES); do \
+	  awk -v stage="$$stage" 'BEGIN {keep = (stage == "common")} /^# stage: /{keep = ($$3 == stage)} keep' flow/config.mk > $(INPUTS)/stage/$$stage.new; \
+	  test -s $(INPUTS)/stage/$$stage.new || { echo "flow/config.mk has no '# stage: $$stage' section"; exit 1; }; \
+	  cmp -s $(INPUTS)/stage/$$stage.new $(INPUTS)/stage/$$stage.mk || mv $(INPUTS)/stage/$$stage.new $(INPUTS)/stage/$$stage.mk; \
+	  rm -f $(INPUTS)/stage/$$stage.new; \
+	done
+	@# keep the source list, so that a file leaving it reruns synthesis
+	@echo "$(RTL_FILES)" > $(INPUTS)/stage/sources.new
+	@cmp -s $(INPUTS)/stage/sources.new $(INPUTS)/stage/sources.txt || mv $(INPUTS)/stage/sources.new $(INPUTS)/stage/sources.txt
+	@rm -f $(INPUTS)/stage/sources.new
+	@# read the constraints from their copy, beside the grade they source
+	@echo "source $(CURDIR)/$(INPUTS)/$(SDC)" > $(INPUTS)/ofdr_engine.sdc.new
+	@cmp -s $(INPUTS)/ofdr_engine.sdc.new $(INPUTS)/ofdr_engine.sdc || mv $(INPUTS)/ofdr_engine.sdc.new $(INPUTS)/ofdr_engine.sdc
+	@rm -f $(INPUTS)/ofdr_engine.sdc.new
+
+synth: inputs
+	$(ORFS) synth
+
+# floorplan plan from the synthesized cell area
+plan: synth
+	@$(MAKE) --no-print-directory $(PLAN)/plan.stamp
+
+$(PLAN)/plan.stamp: $(RESULTS)/1_synth.odb $(INPUTS)/flow/floorplan/make_floorplan.py \
+  $(INPUTS)/stage/common.mk $(INPUTS)/stage/floorplan.mk
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/$(INPUTS)/flow/floorplan/make_floorplan.py RUN_LOG_NAME_STEM=2_0_plan
+	touch $@
+
+floorplan: plan
+	$(ORFS) floorplan
+
+place: floorplan
+	$(ORFS) place
+
+cts: place
+	$(ORFS) cts
+
+route: cts
+	$(ORFS) route
+
+final: route
+	$(ORFS) finish
+
+# continuous integration: the flow through global placement, then its checks
+ci-place: floorplan
+	$(ORFS) $(CURDIR)/$(RESULTS)/3_3_place_gp.odb
+	$(MAKE) --no-print-directory check-floorplan
+
+check-floorplan:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.py RUN_LOG_NAME_STEM=3_3_check_floorplan \
+	  CHECK_ODB=$(CURDIR)/$(RESULTS)/3_3_place_gp.odb
+
+# the check must fail on the deliberately bad floorplan, for the planted faults
+BAD_FLOORPLAN = tests/cases/floorplan_bad
+BAD_FAULTS = 'FAIL setting signal layers' 'FAIL outline notch' 'FAIL macro u_window_table pins face the logic' \
+  'FAIL pin sides: 1 misplaced: smp_clk on west' 'FAIL supply VPWR'
+
+check-floorplan-bad: views
+	@mkdir -p $(FLOW_DIR)
+	@! openroad -no_init -no_splash -exit -python scripts/check_floorplan.py \
+	  --settings $(BAD_FLOORPLAN)/settings.mk --def $(BAD_FLOORPLAN)/floorplan.def \
+	  --lef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
+	  --lef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef \
+	  --lef build/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef > $(FLOW_DIR)/check_floorplan_bad.log 2>&1
+	@cat $(FLOW_DIR)/check_floorplan_bad.log
+	@for fault in $(BAD_FAULTS); do \
+	  grep -q "^$$fault" $(FLOW_DIR)/check_floorplan_bad.log || { echo "check_floorplan missed: $$fault"; exit 1; }; \
+	done
+	@echo "check_floorplan failed the bad floorplan on every planted fault"
+
+# picture of a stage's database, drawn from its DEF
+IMAGE_STAGE ?= 3_3_place_gp
+IMAGE_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
+image:
+	ODB_FILE=$(CURDIR)/$(RESULTS)/$(IMAGE_STAGE).odb DEF_FILE=$(CURDIR)/$(RESULTS)/$(IMAGE_STAGE).def \
+	  openroad -no_init -no_splash -exit $(FLOW_HOME)/scripts/write_def.tcl
+	$(IMAGE_PYTHON) flow/scripts/layout_image.py $(RESULTS)/$(IMAGE_STAGE).def $(FLOW_DIR)/$(IMAGE_STAGE).png \
+	  $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
+	  $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef build/views/*.lef

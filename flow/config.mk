@@ -1,0 +1,77 @@
+# ofdr_engine flow settings
+
+export DESIGN_NAME = ofdr_engine
+export DESIGN_NICKNAME = ofdr_engine
+export PLATFORM = sky130hd
+
+# The flow reads the project's files from one folder: the checkout, or the
+# copies that the top Makefile keeps under build/flow/inputs.
+PROJECT_DIR := $(abspath $(dir $(DESIGN_CONFIG))/..)
+VIEWS_DIR = $(PROJECT_DIR)/build/views
+export PLAN_DIR ?= $(WORK_HOME)/plan
+KIT_LIBS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+SRAM_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+SRAMS = sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
+SRAM_LIBS = $(foreach macro,$(SRAMS),$(VIEWS_DIR)/$(macro)_TT_1p8V_25C.lib)
+
+# stage: common
+export ADDITIONAL_LEFS = $(foreach macro,$(SRAMS),$(VIEWS_DIR)/$(macro).lef)
+export ADDITIONAL_LIBS = $(SRAM_LIBS)
+export ADDITIONAL_GDS = $(foreach macro,$(SRAMS),$(SRAM_DIR)/gds/$(macro).gds)
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(KIT_LIBS)/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAM_LIBS)
+export FAST_LIB_FILES = $(KIT_LIBS)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(SRAM_LIBS)
+export MIN_ROUTING_LAYER = met1
+export MAX_ROUTING_LAYER = met4
+export OR_SEED = 1
+export SKIP_REPORT_METRICS = 1
+
+# stage: synth
+RTL_FILES ?= $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(PROJECT_DIR)/design.json)
+export VERILOG_FILES = $(addprefix $(PROJECT_DIR)/,$(RTL_FILES))
+export SDC_FILE ?= $(PROJECT_DIR)/flow/constraints/ofdr_engine.sdc
+export SYNTH_HDL_FRONTEND = slang
+# The constraints are read through a wrapper, so give the mapper the core period.
+export ABC_CLOCK_PERIOD_IN_PS = 11764
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export SYNTH_ARGS = -noabc
+export ABC_AREA = 1
+export ADDER_MAP_FILE =
+
+# stage: floorplan
+# starting utilization over the notched core, and the outline's shape
+export FLOORPLAN_UTILIZATION = 0.45
+export FLOORPLAN_ASPECT = 1.5
+export FLOORPLAN_NOTCH = 0.40 0.35
+export FLOORPLAN_CORE_MARGIN = 20
+export FLOORPLAN_CHANNEL = 60
+# A macro's top edge sits 1.5 um above a 6.9 um global-routing tile edge;
+# edges 2.5 um and more above one overflowed there.
+export FLOORPLAN_EDGE_GRID = 6.9 1.5 0.7
+export FLOORPLAN_PIN_CLEARANCE = 4
+export FLOORPLAN_PIN_TRACKS = 2
+export MACRO_PLACE_HALO = 10 10
+-include $(PLAN_DIR)/floorplan.mk
+export MACRO_PLACEMENT_TCL = $(PLAN_DIR)/macros.tcl
+export IO_CONSTRAINTS = $(PLAN_DIR)/pins.tcl
+export TAPCELL_TCL = $(PROJECT_DIR)/flow/hooks/tapcell.tcl
+export PDN_TCL = $(PROJECT_DIR)/flow/hooks/pdn.tcl
+# met5 straps: width, pitch and offset in um
+export PDN_MET5_STRAPS = 3.2 54.4 27.2
+
+# stage: place
+export PLACE_DENSITY = 0.55
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/hooks/global_place.tcl
+export PRE_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/hooks/detail_place.tcl
+
+# stage: cts
+export PRE_CTS_TCL = $(PROJECT_DIR)/flow/hooks/cts.tcl
+export POST_CTS_TCL = $(PROJECT_DIR)/flow/hooks/cts_repair.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN = 0.15
+export OFDR_SDC = $(SDC_FILE)
+
+# stage: route
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/hooks/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/hooks/global_route_antenna.tcl

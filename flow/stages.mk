@@ -1,0 +1,23 @@
+# Stage inputs that the flow's own rules leave out
+
+# Read after the flow's Makefile, so that RESULTS_DIR and the hook paths are
+# set. Each input is a copy that changes only with its content.
+STAGE_DIR = $(PROJECT_DIR)/stage
+
+$(SDC_FILE_CLOCK_PERIOD): $(STAGE_DIR)/common.mk $(STAGE_DIR)/synth.mk \
+  $(wildcard $(PROJECT_DIR)/flow/constraints/*.sdc) $(wildcard $(PROJECT_DIR)/flow/grade/*.tcl)
+
+$(RESULTS_DIR)/1_1_yosys_canonicalize.rtlil: $(STAGE_DIR)/common.mk $(STAGE_DIR)/synth.mk \
+  $(STAGE_DIR)/sources.txt
+
+$(RESULTS_DIR)/2_1_floorplan.odb: $(STAGE_DIR)/floorplan.mk $(PLAN_DIR)/floorplan.mk
+
+$(RESULTS_DIR)/3_1_place_gp_skip_io.odb: $(STAGE_DIR)/place.mk
+
+$(RESULTS_DIR)/3_3_place_gp.odb: $(POST_GLOBAL_PLACE_TCL)
+
+$(RESULTS_DIR)/3_5_place_dp.odb: $(PRE_DETAIL_PLACE_TCL)
+
+$(RESULTS_DIR)/4_1_cts.odb: $(STAGE_DIR)/cts.mk $(PRE_CTS_TCL) $(POST_CTS_TCL)
+
+$(RESULTS_DIR)/5_1_grt.odb: $(STAGE_DIR)/route.mk $(POST_GLOBAL_ROUTE_TCL)
