@@ -30,7 +30,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile -f $(CURDIR)/$(INPU
   PLAN_DIR=$(CURDIR)/$(PLAN) NUM_CORES=$(NUM_CORES) RTL_FILES="$(RTL_FILES)" \
   SDC_FILE=$(CURDIR)/$(INPUTS)/ofdr_engine.sdc
 
-.PHONY: views inputs synth plan floorplan place cts route final ci-place check-floorplan image \
+.PHONY: ci views inputs synth plan floorplan place cts route final ci-place check-floorplan image \
   check-floorplan-bad
 
 # run-time copies of the SRAM views
@@ -87,7 +87,11 @@ route: cts
 final: route
 	$(ORFS) finish
 
-# continuous integration: the flow through global placement, then its checks
+# continuous integration: the README's test command
+ci:
+	scripts/ci.sh
+
+# the flow through global placement, then its checks
 ci-place: floorplan
 	$(ORFS) $(CURDIR)/$(RESULTS)/3_3_place_gp.odb
 	$(MAKE) --no-print-directory check-floorplan

@@ -19,6 +19,7 @@ config.read_lef_with_def = False
 config.produce_cell_outlines = True
 config.cell_outline_layer = "OUTLINE"
 config.produce_placement_blockages = True
+config.instance_property_name = "name"
 config.placement_blockage_layer = "PLACEMENT_BLK"
 layout = db.Layout()
 layout.read(def_file, options)
@@ -30,7 +31,12 @@ picture = db.Layout()
 picture.dbu = layout.dbu
 canvas = picture.create_cell("picture")
 styles = {
-    "CELLS": ("#8098d0", "#8098d0"),
+    "lanes": ("#4060c0", "#4060c0"),
+    "chirp": ("#40a040", "#40a040"),
+    "pre_post": ("#a040a0", "#a040a0"),
+    "gauge": ("#d06020", "#d06020"),
+    "ingress_ring": ("#20a0a0", "#20a0a0"),
+    "other": ("#c8c8c8", "#ececec"),
     "MACROS": ("#303030", "#d8d8d8"),
     "OUTLINE": ("#000000", None),
     "PLACEMENT_BLK": ("#e08000", "#f0c080"),
@@ -41,18 +47,65 @@ layers = {name: picture.layer(db.LayerInfo(name)) for name in styles}
 for info in layout.layer_infos():
     if info.name in ("OUTLINE", "PLACEMENT_BLK", "met2.PIN", "met3.PIN"):
         canvas.shapes(layers[info.name]).insert(top.shapes(layout.layer(info)))
+# colour each tile of the core by the unit with the most cell area in it
+UNITS = [
+    ("lanes", "u_engine_core/u_lane_array"),
+    ("chirp", "u_engine_core/u_chirp"),
+    ("pre_post", "u_engine_core/u_p"),
+    ("gauge", "u_gauge_unit"),
+    ("ingress_ring", "u_ingress"),
+    ("ingress_ring", "u_ring_node"),
+    ("ingress_ring", "u_config"),
+]
+TILE = int(25.0 / layout.dbu)
+
+# cell sizes from the LEFs, placements from the DEF's components
+sizes = {}
+for path in lefs:
+    master = None
+    for line in open(path):
+        words = line.split()
+        if words[:1] == ["MACRO"]:
+            master = words[1]
+        elif words[:1] == ["SIZE"] and master:
+            sizes[master] = (float(words[1]), float(words[3]))
 macros = 0
-cells = db.Region()
+cells = 0
+tiles = {}
+in_components = False
+for line in open(def_file):
+    words = line.split()
+    if words[:1] == ["COMPONENTS"]:
+        in_components = True
+        continue
+    if words[:2] == ["END", "COMPONENTS"]:
+        break
+    if not in_components or words[:1] != ["-"] or "PLACED" not in words and "FIXED" not in words:
+        continue
+    name, master = words[1], words[2]
+    if master.startswith(MACRO_PREFIX):
+        macros += 1
+        continue
+    place = words.index("(")
+    x = int(words[place + 1])
+    y = int(words[place + 2])
+    width, height = sizes.get(master, (0.0, 0.0))
+    unit = "other"
+    for key, prefix in UNITS:
+        if name.startswith(prefix):
+            unit = key
+            break
+    tile = (x // TILE, y // TILE)
+    areas = tiles.setdefault(tile, {})
+    areas[unit] = areas.get(unit, 0.0) + width * height
+    cells += 1
 for inst in top.each_inst():
     if inst.cell.name.startswith(MACRO_PREFIX):
         canvas.shapes(layers["MACROS"]).insert(inst.bbox())
-        macros += 1
-    else:
-        cells.insert(inst.bbox())
-print(f"layout_image: {macros} macros, {cells.count()} standard cells")
-
-# merge the cells, so that the picture shows their spread
-canvas.shapes(layers["CELLS"]).insert(cells.merged())
+for (x, y), areas in tiles.items():
+    unit = max(areas, key=areas.get)
+    canvas.shapes(layers[unit]).insert(db.Box(x * TILE, y * TILE, (x + 1) * TILE, (y + 1) * TILE))
+print(f"layout_image: {macros} macros, {cells} standard cells, {len(tiles)} tiles")
 
 # draw and write the picture
 view = lay.LayoutView()

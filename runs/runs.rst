@@ -1,0 +1,16 @@
+Runs
+====
+
+One row a run. Slack is at the slow corner (ss_100C_1v60) with the long-life
+derates unless a column says otherwise; hold is the worse of the two corners.
+
+===  ===================  ============  ========  =======  ========  ========  ===========  =========  ============================
+run  stage reached        commit        WNS (ns)  TNS      hold      overflow  DRC          cells      note
+===  ===================  ============  ========  =======  ========  ========  ===========  =========  ============================
+r01  synthesis            f71437d       -         -        -         -         -            66,693     LANES 5 then 3; see r01
+r02  global placement     ec28e99       +1.26     0        +0.055    -         -            66,693     no scan; ideal clocks
+r03  detailed route       ec28e99       +0.50     0        -         0         running      -          no scan, no trunk rule; CTS
+===  ===================  ============  ========  =======  ========  ========  ===========  =========  ============================
+
+r03's slack is after the clock tree with propagated clocks; its global route
+had no overflow (13.4% of the resources used).
