@@ -8,8 +8,7 @@ below gives the failing case, its severity, the fix as it now stands in the
 Specification or the Interface description (or the reason for none), and the
 test or run that covers it. Rows R11 to R13 come from the second review.
 
-The tests are being written and no run has been made yet, so each status
-reads "planned".
+The status column gives what the runs show at the commit of this file.
 
 .. list-table::
    :header-rows: 1
@@ -29,7 +28,7 @@ reads "planned".
        stands under the notch unless the box is small.
      - floorplan script's margin check, placed run with no illegal macro and no
        channel overflow
-     - planned
+     - placed in r02 with no illegal macro; global route of r03 without overflow
    * - R2
      - The post-chirp read chirp table 0 through port 1, whose pins face the
        block edge 1.5 to 2 mm from the post-chirp.
@@ -37,14 +36,14 @@ reads "planned".
      - Each lane latches h(k) at sample 0 and drains it as post(k), its
        conjugate. All macros use port 0 only.
      - model against a direct DFT, all bins of the ``workload`` run
-     - planned
+     - all bins and words of every bench run match the model
    * - R3
      - A lane's clock gate stopped its drain register with bins inside, so the
        bank never filled and all later sweeps were dropped.
      - high
      - The drain chain runs on the ungated clock.
      - ``workload`` with back-to-back jobs, all 64 bins of every window
-     - planned
+     - passed in ``workload`` and ``backpressure``
    * - R4
      - A reset of one domain left the other side of a crossing stale (FIFO
        read pointer, Gray pointer jump, torn ring write).
@@ -52,7 +51,7 @@ reads "planned".
      - Each crossing recovers by handshake after either side's reset, as
        revised by R11.
      - ``reset_core``, ``reset_smp``, ``reset_ring``, ``reset_all``
-     - planned
+     - the four reset runs pass
    * - R5
      - Ring frames had no delimiter. A node reset in mid-frame parsed out of
        phase, and data equal to the node id became a write.
@@ -60,7 +59,7 @@ reads "planned".
      - ``ring_in_valid`` is high over exactly one frame, with an idle cycle
        between frames. A frame whose start was missed is dropped.
      - ``ring``, ``reset_ring``
-     - planned
+     - ``ring`` and ``reset_ring`` pass
    * - R6
      - A sweep start between two ring writes mixed old and new settings, and a
        new snapshot replaced the gauge settings of a bank still being sent.
@@ -68,7 +67,7 @@ reads "planned".
      - Pending registers take effect through ``COMMIT``. Gauge settings travel
        with the bank. Table writes need the gauge unit idle too.
      - run with settings rewritten in mid-job under back-pressure
-     - planned
+     - ``basic`` (commit during a capture) and ``backpressure`` pass
    * - R7
      - Scan shift through the reset synchronizers reset the domain and the
        chains with it.
@@ -76,7 +75,7 @@ reads "planned".
      - Reset synchronizers pass their port in ``test_mode``, and the resets are
        held inactive during shift.
      - scan shift simulation of each chain on the final netlist
-     - planned
+     - open: the scan simulation is not written yet
    * - R8
      - A fixed window bound of 65,792 cycles ruled out three lanes, which need
        at least 90,112.
@@ -84,21 +83,21 @@ reads "planned".
      - The goals bound ``window_cycles / passes`` to 4,112, ``passes x lanes``
        to 64..66 and ``lanes`` to 3..5.
      - goals check on the ``workload`` figures
-     - planned
+     - the goals hold on the workload figures (4,098 cycles a pass, 66 lane slots)
    * - R9
      - With one read per two samples, odd samples reached their lane at E7.
      - low
      - The sweep buffer is read once per sample, so each sample takes six
        cycles.
      - pass-cycle goal, latency check in the testbench
-     - planned
+     - ``window_cycles / passes`` is 4,098
    * - R10
      - A cell limit of 80,000 lets synthesis keep up to 120,000 cells.
      - low
      - None. The 40,000 is an estimate and synthesis settings move the count by
        half. The lane rule holds the size.
      - trial synthesis report per unit
-     - planned
+     - recorded in run r01; the planned size is corrected
    * - R11
      - One domain's reset cleared flip-flops of another domain while they ran.
        A ring reset clearing the core-side write strobe mid-edge tore a commit.
@@ -107,7 +106,7 @@ reads "planned".
        4-phase ring handshake with held data and a request accepted only after
        ``req`` was seen low since the core reset recover each crossing.
      - ``reset_ring``, ``reset_smp``, ``reset_core``, ``reset_all``
-     - planned
+     - the four reset runs pass, after a ring-node fix that the bench found
    * - R12
      - A late SRAM derate of 1.144 left under 5% for the step from the typical
        model to the slow corner.
@@ -115,7 +114,7 @@ reads "planned".
      - The SRAM late derate is the kit's measured ss/tt cell ratio times 1.092,
        and the half-cycle read is checked with it.
      - ratio printed by the grade script, placed-timing run
-     - planned
+     - ratio 1.816, SRAM late derate 1.984; the read has +2.72 ns at placement (an estimate)
    * - R13
      - An executed frame could collide on ``ring_out`` with the next forwarded
        frame, because only forwarded frames had a fixed latency.
@@ -123,7 +122,7 @@ reads "planned".
      - Every byte leaves 12 ring cycles after it entered. The access is issued
        after byte 7 and answered before byte 4 leaves.
      - ``ring``
-     - planned
+     - ``ring`` passes, with own and other frames one idle cycle apart
 
 The review also checked and found sound the transform's signs and kernel
 indexing, the word widths, the reads per cycle against the macro ports, the
