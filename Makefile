@@ -31,7 +31,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile -f $(CURDIR)/$(INPU
   SDC_FILE=$(CURDIR)/$(INPUTS)/ofdr_engine.sdc
 
 .PHONY: ci views inputs synth plan floorplan place cts route final ci-place check-floorplan image \
-  check-floorplan-bad
+  check-floorplan-bad scan-sim scan-sim-bad
 
 # run-time copies of the SRAM views
 views:
@@ -118,6 +118,24 @@ check-floorplan-bad: views
 	done
 	@echo "check_floorplan failed the bad floorplan on every planted fault"
 
+# scan shift through every chain, on the netlist of a placed or later database
+SCAN_STAGE ?= 3_3_place_gp
+SCAN_SIM = $(PYTHON) scripts/scan_shift_sim.py --odb $(RESULTS)/$(SCAN_STAGE).odb --jobs $(NUM_CORES)
+
+scan-sim:
+	$(SCAN_SIM) --out $(FLOW_DIR)/scan_sim
+
+# the simulation must fail the one chain whose scan input skips a flop
+scan-sim-bad:
+	@mkdir -p $(FLOW_DIR)
+	@! $(SCAN_SIM) --out $(FLOW_DIR)/scan_sim_bad --skip-one > $(FLOW_DIR)/scan_sim_bad.log 2>&1
+	@cat $(FLOW_DIR)/scan_sim_bad.log
+	@test "$$(grep -c '^FAIL chain' $(FLOW_DIR)/scan_sim_bad.log)" = 1 || \
+	  { echo "scan-sim-bad: expected exactly one failing chain"; exit 1; }
+	@grep '^FAIL chain' $(FLOW_DIR)/scan_sim_bad.log | \
+	  awk '{ if ($$7 + 1 != $$10) { print "scan-sim-bad: the chain did not come out one flop short"; exit 1 } }'
+	@echo "scan shift simulation failed the chain with the skipped flop"
+
 # picture of a stage's database, drawn from its DEF
 IMAGE_STAGE ?= 3_3_place_gp
 IMAGE_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
@@ -127,3 +145,4 @@ image:
 	$(IMAGE_PYTHON) flow/scripts/layout_image.py $(RESULTS)/$(IMAGE_STAGE).def $(FLOW_DIR)/$(IMAGE_STAGE).png \
 	  $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
 	  $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef build/views/*.lef
+

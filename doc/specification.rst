@@ -610,16 +610,19 @@ Scan
 The block has full scan with mux-D flip-flops in eight chains, stitched by
 location after global placement.
 
-======  ===================================  ========
-chain   ports                                clock
-======  ===================================  ========
-0 to 5  ``scan_in[5:0]``, ``scan_out[5:0]``  core_clk
-6       ``scan_in[6]``, ``scan_out[6]``      smp_clk
-7       ``scan_in[7]``, ``scan_out[7]``      ring_clk
-======  ===================================  ========
+======  ===================================  ========  ===================
+chain   ports                                clock     length (flip-flops)
+======  ===================================  ========  ===================
+0 to 2  ``scan_in[2:0]``, ``scan_out[2:0]``  core_clk  864 each
+3 to 5  ``scan_in[5:3]``, ``scan_out[5:3]``  core_clk  863 each
+6       ``scan_in[6]``, ``scan_out[6]``      smp_clk   163
+7       ``scan_in[7]``, ``scan_out[7]``      ring_clk  223
+======  ===================================  ========  ===================
 
-No chain mixes clocks, and no chain ends on the first stage of a synchronizer.
-The six core chains are balanced in length. The SRAMs are not scanned.
+The lengths are those of the placed run with three lanes, which has 5,567
+flip-flops: 5,181 on core_clk, 163 on smp_clk and 223 on ring_clk. No chain
+mixes clocks, and no chain ends on the first stage of a synchronizer. The six
+core chains are balanced in length. The SRAMs are not scanned.
 
 In ``test_mode`` every reset synchronizer passes its reset port straight
 through, so shifting a 0 through a synchronizer cannot reset its domain, and
@@ -629,7 +632,9 @@ crossing's entry in the sign-off configuration applies to ``func``, and
 ``shift`` has an entry of its own, because in test mode the bypass joins each
 reset port straight to its domain's flip-flops.
 
-A project script simulates a shift through each chain on the final netlist.
+A project script (``make scan-sim``) shifts a random pattern through every
+chain of a placed or later netlist and checks that each ``scan_out`` shows it
+after exactly the chain's length.
 
 Sizes
 -----

@@ -59,6 +59,8 @@ export TAPCELL_TCL = $(PROJECT_DIR)/flow/hooks/tapcell.tcl
 export PDN_TCL = $(PROJECT_DIR)/flow/hooks/pdn.tcl
 # met5 straps: width, pitch and offset in um
 export PDN_MET5_STRAPS = 3.2 54.4 27.2
+# scan flip-flops in place of the plain ones
+export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/hooks/scan_replace.tcl
 
 # stage: place
 export PLACE_DENSITY = 0.55

@@ -10,11 +10,11 @@ $(SDC_FILE_CLOCK_PERIOD): $(STAGE_DIR)/common.mk $(STAGE_DIR)/synth.mk \
 $(RESULTS_DIR)/1_1_yosys_canonicalize.rtlil: $(STAGE_DIR)/common.mk $(STAGE_DIR)/synth.mk \
   $(STAGE_DIR)/sources.txt
 
-$(RESULTS_DIR)/2_1_floorplan.odb: $(STAGE_DIR)/floorplan.mk $(PLAN_DIR)/floorplan.mk
+$(RESULTS_DIR)/2_1_floorplan.odb: $(STAGE_DIR)/floorplan.mk $(PLAN_DIR)/floorplan.mk $(POST_FLOORPLAN_TCL)
 
 $(RESULTS_DIR)/3_1_place_gp_skip_io.odb: $(STAGE_DIR)/place.mk
 
-$(RESULTS_DIR)/3_3_place_gp.odb: $(POST_GLOBAL_PLACE_TCL)
+$(RESULTS_DIR)/3_3_place_gp.odb: $(POST_GLOBAL_PLACE_TCL) $(PROJECT_DIR)/flow/hooks/scan_stitch.tcl
 
 $(RESULTS_DIR)/3_5_place_dp.odb: $(PRE_DETAIL_PLACE_TCL)
 

@@ -83,11 +83,23 @@ if {$sdc_mode eq "shift"} {
     # configuration ring
     port_budget $ring_reference 22.5 {ring_rst_n ring_in_valid ring_in_data[*]} {ring_out_valid ring_out_data[*]}
 
-    # Outside shift the scan ports have no budget of their own. Time them from
-    # the clock edge, so that the ends of the chains still get hold repair.
-    port_budget $core_reference 0.0 $core_scan_in $core_scan_out
-    port_budget $sample_reference 0.0 {scan_in[6]} {scan_out[6]}
-    port_budget $ring_reference 0.0 {scan_in[7]} {scan_out[7]}
+    if {$sdc_mode eq "flow"} {
+        # The flow leaves scan_en free, so time the scan ports from the clock
+        # edge there, and the ends of the chains still get hold repair.
+        port_budget $core_reference 0.0 $core_scan_in $core_scan_out
+        port_budget $sample_reference 0.0 {scan_in[6]} {scan_out[6]}
+        port_budget $ring_reference 0.0 {scan_in[7]} {scan_out[7]}
+    } else {
+        # In func the scan ports have no budget. scan_en is held low, so the
+        # scan inputs reach no flop. The scan outputs carry the last flop of
+        # each chain, which nothing outside samples outside shift; bound them
+        # by the core period only, so that the path stays constrained.
+        set_max_delay -ignore_clock_latency -to [get_ports {scan_out[*]}] $core_period
+        # The scan inputs meet the first flop of each chain at its scan data
+        # pin. Bound them the same way and cut hold, as they are static here.
+        set_max_delay -ignore_clock_latency -from [get_ports {scan_in[*]}] $core_period
+        set_false_path -hold -from [get_ports {scan_in[*]}]
+    }
 }
 
 # resets

@@ -265,20 +265,25 @@ for macro, orient in ((sweep[0], "MY"), (sweep[1], "R0")):
     x += macro.size()[0] + channel
 gap("sweep 1 to the notch", core_notch_x - sweep[1].box()[2], 2 * channel)
 
-# west strip: tables stacked from the south-west corner, pins east
+# west strip: tables stacked from the south-west corner, pins north
+# Turned tables put their met4 pins on a side edge, where the router left
+# hundreds of met4 spacing faults at the pin ends, so the tables stay upright
+# and the free height is shared out between the channels that their pins face.
 west = [window, chirp[0], chirp[1]]
 west_top = sweep[0].box()[1] - channel
 
 
 def stack_west(stack):
     del unsettled[:]
+    free = sweep[0].box()[1] - core_y0 - sum(macro.size()[1] for macro in stack)
+    spacing = max(channel, (free - strap_pitch) / len(stack))
     for position, macro in enumerate(stack):
-        macro.orient = "MYR90" if position == 0 else "R90"
+        macro.orient = "MX"
         macro.x = on_grid(core_x0)
         if position == 0:
             flush_bottom(macro, core_y0)
         else:
-            bottom = stack[position - 1].box()[3] + channel
+            bottom = stack[position - 1].box()[3] + spacing
             if not settle(macro, bottom, bottom + strap_pitch):
                 unsettled.append(macro)
     return stack[-1].box()[3]
