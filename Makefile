@@ -136,6 +136,62 @@ scan-sim-bad:
 	  awk '{ if ($$7 + 1 != $$10) { print "scan-sim-bad: the chain did not come out one flop short"; exit 1 } }'
 	@echo "scan shift simulation failed the chain with the skipped flop"
 
+.PHONY: clock-trunks clock-trunks-bad clock-slew clock-slew-bad
+
+# clock trunk rule on the routed database (CLOCK_TRUNKS_ARGS=--guides reads a
+# globally routed one)
+CLOCK_ODB ?= $(RESULTS)/6_final.odb
+CLOCK_TRUNKS = openroad -no_init -no_splash -threads 1 -exit -python scripts/clock_trunks.py
+KIT_LEFS = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
+  $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef
+
+clock-trunks:
+	$(CLOCK_TRUNKS) --odb $(CLOCK_ODB) $(CLOCK_TRUNKS_ARGS)
+
+# the check must fail on a copy of the final DEF whose root trunk has lost
+# its wide rule, so that its wires read back at the minimum width
+BAD_TRUNK = clknet_0_core_clk_regs
+clock-trunks-bad: views
+	@mkdir -p $(FLOW_DIR)
+	awk -v net='$(BAD_TRUNK)' '$$1 == "-" && $$2 == net {inside = 1} \
+	  inside {gsub(/\+ NONDEFAULTRULE [^ ]+/, "")} inside && /;[ ]*$$/ {inside = 0} {print}' \
+	  $(RESULTS)/6_final.def > $(FLOW_DIR)/clock_trunks_bad.def
+	@! $(CLOCK_TRUNKS) --def $(FLOW_DIR)/clock_trunks_bad.def $(addprefix --lef ,$(KIT_LEFS) $(wildcard build/views/*.lef)) \
+	  > $(FLOW_DIR)/clock_trunks_bad.log 2>&1
+	@cat $(FLOW_DIR)/clock_trunks_bad.log
+	@grep -q '^FAIL trunk rule' $(FLOW_DIR)/clock_trunks_bad.log
+	@grep -q '^clock_trunks: $(BAD_TRUNK): .* um wire on met' $(FLOW_DIR)/clock_trunks_bad.log || \
+	  { echo "clock-trunks-bad: the narrowed wires of $(BAD_TRUNK) were not found"; exit 1; }
+	@echo "clock trunk check failed the narrowed trunk $(BAD_TRUNK)"
+
+# slew at every clock-tree pin, at each corner and mode, on extracted parasitics
+CLOCK_CORNERS = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+CLOCK_MODES = func shift
+CLOCK_SLEW_DIR = $(FLOW_DIR)/clock_slew
+CLOCK_SLEW = CLOCK_SLEW_ODB=$(CLOCK_ODB) CLOCK_SLEW_VIEWS=build/views \
+  openroad -no_init -no_splash -threads $(NUM_CORES) -exit scripts/clock_slew.tcl
+
+clock-slew: views
+	@mkdir -p $(CLOCK_SLEW_DIR)
+	@rm -f $(CLOCK_SLEW_DIR)/*.spef
+	@status=0; \
+	for corner in $(CLOCK_CORNERS); do for mode in $(CLOCK_MODES); do \
+	  CLOCK_SLEW_CORNER=$$corner CLOCK_SLEW_MODE=$$mode CLOCK_SLEW_SPEF=$(CLOCK_SLEW_DIR)/$$corner.spef \
+	  CLOCK_SLEW_REPORT=$(CLOCK_SLEW_DIR)/$$corner-$$mode.txt $(CLOCK_SLEW) > $(CLOCK_SLEW_DIR)/$$corner-$$mode.log 2>&1 \
+	    || status=1; \
+	  grep '^clock_slew:' $(CLOCK_SLEW_DIR)/$$corner-$$mode.log; \
+	done; done; exit $$status
+
+# the check must fail at the slow corner under a limit below the worst slew
+# measured there
+clock-slew-bad: views
+	@mkdir -p $(CLOCK_SLEW_DIR)
+	@! CLOCK_SLEW_CORNER=ss_100C_1v60 CLOCK_SLEW_MODE=func CLOCK_SLEW_LIMIT=0.1 \
+	  CLOCK_SLEW_SPEF=$(CLOCK_SLEW_DIR)/ss_100C_1v60.spef $(CLOCK_SLEW) > $(CLOCK_SLEW_DIR)/bad.log 2>&1
+	@grep '^clock_slew:' $(CLOCK_SLEW_DIR)/bad.log | tail -5
+	@grep -q '^clock_slew: FAIL ss_100C_1v60 func: [0-9]* clock-tree pins over 0.1 ns' $(CLOCK_SLEW_DIR)/bad.log
+	@echo "clock slew check failed the slow corner under a 0.1 ns limit"
+
 # picture of a stage's database, drawn from its DEF
 IMAGE_STAGE ?= 3_3_place_gp
 IMAGE_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
@@ -146,3 +202,4 @@ image:
 	  $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
 	  $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef build/views/*.lef
 
+include flow/handoff.mk

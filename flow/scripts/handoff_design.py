@@ -1,0 +1,61 @@
+# Hand-off abstract and netlists
+
+import os
+import re
+
+from openroad import Design, Tech
+
+out = os.environ["HANDOFF_DIR"]
+tech = Tech()
+design = Design(tech)
+design.readDb(os.environ["FINAL_ODB"])
+block = design.getBlock()
+scale = block.getDbUnitsPerMicron()
+
+
+# rectangles of a rectilinear outline, in slabs between its corner heights
+def slabs(points):
+    rects = []
+    heights = sorted({y for _, y in points})
+    edges = [(points[i], points[(i + 1) % len(points)]) for i in range(len(points))]
+    for low, high in zip(heights, heights[1:]):
+        middle = (low + high) / 2
+        crossings = sorted(a[0] for a, b in edges if a[0] == b[0] and min(a[1], b[1]) < middle < max(a[1], b[1]))
+        rects += [(left, low, right, high) for left, right in zip(crossings[::2], crossings[1::2])]
+    return rects
+
+
+# abstract with every used layer blocked over the block
+lef = f"{out}/ofdr_engine.lef"
+design.evalTclString(f"write_abstract_lef -bloat_occupied_layers {lef}")
+
+# Cut the notch out of the obstructions. The abstract blocks the whole
+# bounding box, which would keep the chip's routing out of the notch.
+outline = [(p.x() / scale, p.y() / scale) for p in block.getDieAreaPolygon().getPoints()]
+if outline[0] == outline[-1]:
+    outline.pop()
+die = block.getDieArea()
+whole = f"RECT  {die.xMin() / scale:g} {die.yMin() / scale:g} {die.xMax() / scale:g} {die.yMax() / scale:g} ;"
+pieces = [f"RECT  {x0:g} {y0:g} {x1:g} {y1:g} ;" for x0, y0, x1, y1 in slabs(outline)]
+with open(lef) as file:
+    text = file.read()
+text, count = re.subn(r"^( *)" + re.escape(whole) + r"$",
+                      lambda match: "\n".join(match.group(1) + piece for piece in pieces), text, flags=re.M)
+if not count:
+    raise SystemExit(f"handoff: no whole-block obstruction '{whole}' found in {lef}")
+with open(lef, "w") as file:
+    file.write(text)
+print(f"handoff: {count} layer obstructions cut to the outline of {len(outline)} corners ({len(pieces)} rectangles)")
+
+# collect fill, tap, decap and diode masters
+physical = []
+for lib in design.getDb().getLibs():
+    for master in lib.getMasters():
+        signals = [term for term in master.getMTerms() if term.getSigType() not in ("POWER", "GROUND")]
+        if not signals or master.getType() in ("CORE_SPACER", "CORE_WELLTAP", "CORE_ANTENNACELL"):
+            physical.append(master.getName())
+
+# logical netlist, and every cell with its supplies for LVS
+design.evalTclString(f"write_verilog -remove_cells {{{' '.join(physical)}}} {out}/ofdr_engine.v")
+design.evalTclString(f"write_verilog -include_pwr_gnd {out}/ofdr_engine.pwr.v")
+print(f"handoff: ofdr_engine.v without {len(physical)} physical-only masters, ofdr_engine.pwr.v with all cells")
