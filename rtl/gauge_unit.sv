@@ -97,7 +97,10 @@ module gauge_unit (
   logic        fetch_valid;
   logic        fetch_last;
   logic [31:0] fetch_data;
-  logic        spec_load;
+  logic        accept;
+  logic        skid_valid;
+  logic        skid_last;
+  logic [31:0] skid_data;
 
   // queue the handed banks in order
   always_ff @(posedge clk) begin
@@ -129,7 +132,7 @@ module gauge_unit (
   assign fits = (gauge < head.count) && (base <= {head.windows_m1, 6'd32});
 
   // release the bank once its last word has been taken
-  assign pop = (state == DRAIN) && !fetch_valid && !spec_valid;
+  assign pop = (state == DRAIN) && !fetch_valid && !spec_valid && !skid_valid;
 
   // sequence the gauges of the head bank
   always_ff @(posedge clk or negedge rst_n) begin
@@ -346,14 +349,17 @@ module gauge_unit (
     .load_coef       (load_coef)
   );
 
-  // move words to the stream register; valid holds until the word is taken
-  assign spec_load = fetch_valid && (!spec_valid || spec_ready);
-  assign fetch_load = !fetch_valid || spec_load;
+  // Move words to the stream register through a skid register, so that
+  // spec_ready reaches only the output registers: it arrives late in the
+  // cycle, after its 5.9 ns budget.
+  assign accept = fetch_valid && !skid_valid;
+  assign fetch_load = !fetch_valid || accept;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fetch_valid <= 1'b0;
       fetch_last <= 1'b0;
+      skid_valid <= 1'b0;
       spec_valid <= 1'b0;
       spec_last <= 1'b0;
     end else begin
@@ -361,18 +367,23 @@ module gauge_unit (
         fetch_valid <= fetch_pending;
         fetch_last <= pending_last;
       end
-      if (spec_load) begin
-        spec_valid <= 1'b1;
-        spec_last <= fetch_last;
-      end else if (spec_ready) begin
-        spec_valid <= 1'b0;
+      if (!spec_valid || spec_ready) begin
+        spec_valid <= skid_valid || accept;
+        spec_last <= skid_valid ? skid_last : fetch_last;
+        skid_valid <= 1'b0;
+      end else if (accept) begin
+        skid_valid <= 1'b1;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (spec_load) begin
-      spec_data <= fetch_data;
+    if (!spec_valid || spec_ready) begin
+      spec_data <= skid_valid ? skid_data : fetch_data;
+    end
+    if (accept) begin
+      skid_last <= fetch_last;
+      skid_data <= fetch_data;
     end
   end
 
