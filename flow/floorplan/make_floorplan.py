@@ -283,7 +283,7 @@ def stack_west(stack):
         if position == 0:
             flush_bottom(macro, core_y0)
         else:
-            bottom = stack[position - 1].box()[3] + spacing
+            bottom = on_grid(stack[position - 1].box()[3] + spacing)
             if not settle(macro, bottom, bottom + strap_pitch):
                 unsettled.append(macro)
     return stack[-1].box()[3]
@@ -309,8 +309,9 @@ for macro, orient in ((ranges[0], "R180"), (ranges[1], "MX")):
 x = core_x1
 for macro, orient in ((sweep[3], "MX"), (sweep[2], "R180")):
     macro.orient = orient
-    x -= macro.size()[0]
-    macro.x = on_grid(x)
+    # snap westwards, so that rounding never narrows the channel
+    x = round(snap_down(x - macro.size()[0], 0.005), 3)
+    macro.x = x
     flush_bottom(macro, core_y0)
     x -= channel
 gap("south-west table to range 0", ranges[0].box()[0] - west[0].box()[2], channel)
@@ -447,7 +448,7 @@ for label, names in west_groups:
 print(f"{'gap':40s} {'um':>9s} {'minimum':>9s}")
 failed = False
 for label, size, minimum in gaps:
-    verdict = "" if size >= minimum else "  TOO SMALL"
+    verdict = "" if size >= minimum - 1e-6 else "  TOO SMALL"
     failed = failed or bool(verdict)
     print(f"{label:40s} {size:9.2f} {minimum:9.2f}{verdict}")
 if failed:
