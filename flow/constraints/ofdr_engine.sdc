@@ -105,10 +105,15 @@ if {$sdc_mode eq "shift"} {
 # resets
 # Each reset port is asynchronous and is released through the two-stage
 # synchronizer of its own domain. Bound it by its own clock's period and cut
-# hold, since the synchronizer takes care of the release.
-set_max_delay -ignore_clock_latency -from [get_ports core_rst_n] $core_period
+# hold, since the synchronizer takes care of the release. In the flow
+# test_mode is free, so the port also reaches every flop through the
+# synchronizer's bypass, which carries a reset only in test at the tester's
+# 50 ns: bound it by that period there.
+set reset_core_bound [expr {$sdc_mode eq "flow" ? 50.0 : $core_period}]
+set reset_sample_bound [expr {$sdc_mode eq "flow" ? 50.0 : $sample_period}]
+set_max_delay -ignore_clock_latency -from [get_ports core_rst_n] $reset_core_bound
 set_false_path -hold -from [get_ports core_rst_n]
-set_max_delay -ignore_clock_latency -from [get_ports smp_rst_n] $sample_period
+set_max_delay -ignore_clock_latency -from [get_ports smp_rst_n] $reset_sample_bound
 set_false_path -hold -from [get_ports smp_rst_n]
 set_max_delay -ignore_clock_latency -from [get_ports ring_rst_n] $ring_period
 set_false_path -hold -from [get_ports ring_rst_n]

@@ -11,20 +11,20 @@ long-life grade.
 
 ![placed block](runs/placed.png)
 
-The picture is the placed block of run r02: SRAMs grey, channels with soft
+The picture is the placed block of run r04: SRAMs grey, channels with soft
 blockages orange, lanes blue, chirp generator green, pre- and post-chirp
 purple, gauge unit orange, ingress and ring teal.
 
 ## Status
 
 The design is **not signed off**. The RTL, the reference model and the
-testbench are complete; the block is placed with timing met at the slow
-corner. Scan stitching, the clock-trunk rule, routing, GDS and the full
-sign-off run are open.
+testbench are complete, and the block is placed with full scan (8 chains) and
+timing met at the slow corner. The clock-trunk rule, routing, GDS, the
+hand-off views and the full sign-off run are open.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock at ss_100C_1v60 | 85 MHz, WNS >= 0 | +1.26 ns placed, +0.50 ns after the clock tree | r02, r03 at ec28e99 |
+| core clock at ss_100C_1v60 | 85 MHz, WNS >= 0 | +1.94 ns placed with scan (ideal clocks) | r04 at 1bbe34a |
 | setup / hold uncertainty | 0.35 / 0.05 ns | applied | flow/constraints |
 | cell derate (long-life) | 5% OCV x 4% end of life | 1.092 / 0.95 | flow/grade |
 | SRAM late derate | typical-only model | 1.984 (ss/tt 1.816 x 1.092) | flow/grade |
@@ -32,12 +32,14 @@ sign-off run are open.
 | input delay, samples | 6.4 ns | set | flow/constraints |
 | output delay, spectrum | 5.9 ns | set | flow/constraints |
 | ring I/O delay | 22.5 ns | set | flow/constraints |
-| starting utilization | 45% | 45.1% (notched core 5.548 mm2) | r02 |
-| outline | 1.5:1, notch 40% x 35% | 3,172.05 x 2,114.70 um, notch 1,268.8 x 740.2 um | r02 |
-| lanes | 3 to 5, nearest 40,000 cells | 3 (66,693 cells; planned size corrected) | r01 at f71437d |
+| starting utilization | 45% | 45.1% at the floorplan, 46.0% placed with scan (notched core 5.554 mm2) | r04 |
+| outline | 1.5:1, notch 40% x 35% | 3,173.10 x 2,115.40 um, notch 1,269.2 x 740.4 um | r04 |
+| lanes | 3 to 5, nearest 40,000 cells | 3 (66,735 cells; planned size corrected) | r01 at f71437d, r04 |
 | window cycles / passes | <= 4,112 | 90,156 / 22 = 4,098 | bench at eafce28 |
 | passes x lanes | 64 to 66 | 66 | bench at eafce28 |
-| macro area | >= 2,091,000 um2 | 2,091,717 um2 | r02 |
+| macro area | >= 2,091,000 um2 | 2,091,717 um2 | r04 |
+| scan | full scan, 8 chains, no mixed clocks | 5,567 flops in 6 core chains of 863-864, 163 (smp), 223 (ring); shift simulation passes | a31e2c6 |
+| four-state after reset | no unknown control output | passes on the synthesized netlist | 308944b |
 | bench | 12 runs under 40 s, all pass | 12 pass, 10.6 s of simulation | eafce28 |
 | coverage | 90% lines and branches | 100% lines, 99.0% branches | eafce28 |
 | mutants | 26 of 30, 14 of 20 control | 28 of 30, 20 of 20 | eafce28 |
