@@ -48,7 +48,9 @@ Spectrum stream
 
 A word moves at a rising edge of ``core_clk`` with ``spec_valid`` and
 ``spec_ready`` both high. While ``spec_valid`` is high and ``spec_ready`` low,
-``spec_data`` and ``spec_last`` hold. ``spec_valid`` never falls without a transfer.
+``spec_data`` and ``spec_last`` hold. ``spec_valid`` never falls without a transfer,
+and it never waits for ``spec_ready``: a sink may raise ``spec_ready`` only after
+it sees ``spec_valid``.
 Each gauge is 32 words ``Y[0]`` to ``Y[31]`` in natural order, and ``spec_last`` marks
 ``Y[31]``. Gauges of one bank leave in order of ``g``, and banks in the order of
 their sweeps.

@@ -71,6 +71,7 @@ module ofdr_engine_tb;
   localparam int READY_RANDOM = 1;
   localparam int READY_STALL = 2;
   localparam int READY_BURSTS = 3;
+  localparam int READY_AFTER_VALID = 4;
 
   logic        core_clk;
   logic        core_rst_n;
@@ -1022,7 +1023,9 @@ module ofdr_engine_tb;
     realtime ended [MAX_SWEEPS];
 
     set_up(name, 1'b0);
-    stream.set_ready(READY_RANDOM, 50);
+    // The full case's sink raises ready only once it sees valid, as a sink
+    // may, so a word must be offered while ready is low.
+    stream.set_ready(name == "full" ? READY_AFTER_VALID : READY_RANDOM, 50);
     run_sweeps(ended);
     expect_reg(REG_JOBS, 32'(sweeps), "jobs");
   endtask

@@ -16,6 +16,7 @@ module stream_monitor (
   localparam int READY_RANDOM = 1;
   localparam int READY_STALL = 2;
   localparam int READY_BURSTS = 3;
+  localparam int READY_AFTER_VALID = 4;
 
   logic [32:0] expected [$];
   realtime     word_time [$];
@@ -78,6 +79,7 @@ module stream_monitor (
       READY_ALWAYS: return 1'b1;
       READY_RANDOM: return $urandom_range(99) < ready_percent;
       READY_STALL: return 1'b0;
+      READY_AFTER_VALID: return spec_valid;
       default: begin
         if (stall_left > 0) begin
           stall_left--;
