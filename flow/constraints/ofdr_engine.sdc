@@ -78,7 +78,10 @@ if {$sdc_mode eq "shift"} {
     port_budget $sample_reference 6.4 {smp_rst_n smp_valid smp_start smp_data[*]} {}
 
     # spectrum stream and core reset
-    port_budget $core_reference 5.9 {core_rst_n spec_ready} {spec_valid spec_last spec_data[*]}
+    # core_rst_n has no budget of its own in func: it is bounded below by
+    # set_max_delay alone, since after the tree an input delay would count
+    # from the mean clock arrival and leave the bound no room.
+    port_budget $core_reference 5.9 {spec_ready} {spec_valid spec_last spec_data[*]}
 
     # configuration ring
     port_budget $ring_reference 22.5 {ring_rst_n ring_in_valid ring_in_data[*]} {ring_out_valid ring_out_data[*]}
