@@ -1,0 +1,45 @@
+Run 5: clock tree and routing of the scan design
+================================================
+
+The placed database of run 4 went through the stock clock tree (no trunk rule
+yet), global routing and detailed routing with 7 threads, at commit 25db8b6
+with the constraints of the following commit for the reset ports.
+
+The first attempt stopped in the repair after global routing, which chased
+-1.45 ns on 536 reset recovery endpoints:
+
+.. code-block:: text
+
+   1170* |       1 |      84 |       28 |     16 |     1 |    +0.0% |   -1.511 |       -1.5 |     -688.8 |    536 | u_config_regs/pending_start\[27\]$_DFFE_PN0P_/RESET_B
+
+In the flow ``test_mode`` is free, so ``core_rst_n`` reaches every flop
+through the reset synchronizers' bypass, and the flow bounded that path by the
+core period. It carries a reset only in test, at 50 ns, so the flow mode now
+bounds it by that period; sign-off's func and shift modes keep their own
+bounds. The run was restarted from the clock tree.
+
+Global routing then had no overflow and used 14.5% of the resources:
+
+.. code-block:: text
+
+   met1            596483        131490           22.04%             0 /  0 /  0
+   met2            607179        107797           17.75%             0 /  0 /  0
+   met3            647120         69581           10.75%             0 /  0 /  0
+   met4            412319         18266            4.43%             0 /  0 /  0
+
+At the slow corner with propagated clocks and placement parasitics on the
+global-route database, the project's STA script first showed one failing
+endpoint: ``core_rst_n`` to the reset synchronizer, -0.07 ns, because the
+port's 5.9 ns input delay counted from the mean clock arrival (4.68 ns) left
+the core-period bound no room. The specification gives ``core_rst_n`` no port
+budget, so the bound alone now constrains it, and the same database reads:
+
+.. code-block:: text
+
+   wns max 0.00
+   tns max 0.00
+   u_gauge_unit/spec_data[23]$_DFFE_PP_/DE (sky130_fd_sc_hd__sedfxtp_2)   14.77   13.20    1.57 (MET)
+
+Detailed routing was still running when this record was written: 29,676
+faults after the first pass, 16,102 after the second and 14,829 after the
+third. Its result, the GDS and the sign-off run are not part of this record.
