@@ -40,6 +40,21 @@ budget, so the bound alone now constrains it, and the same database reads:
    tns max 0.00
    u_gauge_unit/spec_data[23]$_DFFE_PP_/DE (sky130_fd_sc_hd__sedfxtp_2)   14.77   13.20    1.57 (MET)
 
-Detailed routing was still running when this record was written: 29,676
-faults after the first pass, 16,102 after the second and 14,829 after the
-third. Its result, the GDS and the sign-off run are not part of this record.
+Detailed routing fell from 29,676 faults after the first pass to 1,593 after
+the fourth and 0 after the ninth; the antenna check after it found nothing:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO ANT-0002] Found 0 net violations.
+   [INFO ANT-0001] Found 0 pin violations.
+
+The flow's final report then stopped on an obstruction that it may not delete
+(``ODB-1111 You cannot delete a system created obstruction``) after writing
+``6_final.odb``; the DEF was written from that database with the flow's own
+script and the GDS merged from it. The same STA script on ``6_final.odb``
+(placement parasitics, not an extraction) reads WNS 0 and +1.57 ns on the core
+clock. Not run on this database: extraction, the sign-off command, DRC and LVS
+decks, IR drop, and the clock checks. The clock tree is the stock one, so the
+trunk rule is not met. ``runs/routed.png`` shows the routed block, coloured
+as ``runs/placed.png``.

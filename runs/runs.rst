@@ -11,7 +11,7 @@ r01  synthesis            f71437d       -         -        -         -         -
 r02  global placement     ec28e99       +1.26     0        +0.055    -         -            66,693     no scan; ideal clocks
 r03  detailed route       ec28e99       +0.50     0        -         0         416 (met4)   -          stopped; turned west tables
 r04  detailed placement   1bbe34a       +1.94     0        -         -         -            66,735     scan, skid register
-r05  global route         25db8b6       +1.57     0        -         0         running      66,735     stock clock tree; see r05
+r05  detailed route, GDS  25db8b6       +1.57     0        -         0         0            66,735     stock tree; not extracted
 ===  ===================  ============  ========  =======  ========  ========  ===========  =========  ============================
 
 r03's slack is after the clock tree with propagated clocks; its global route

@@ -19,13 +19,15 @@ purple, gauge unit orange, ingress and ring teal.
 
 The design is **not signed off**. The RTL, the reference model and the
 testbench are complete, and the block is placed with full scan (8 chains) and
-timing met at the slow corner through global routing. The clock-trunk rule,
-detailed routing, GDS, the hand-off views and the full sign-off run are open.
+routed with no router or antenna faults into a first GDS (run r05). The
+clock-trunk rule, extraction, the hand-off views and the full sign-off run
+are open.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
 | core clock at ss_100C_1v60 | 85 MHz, WNS >= 0 | +1.94 ns placed with scan (ideal clocks); +1.57 ns after the clock tree at global route (propagated clocks, placement parasitics) | r04 at 1bbe34a, r05 at 25db8b6 |
 | global-route overflow | 0 | 0 (14.5% of resources) | r05 |
+| detailed route | 0 faults, 0 antenna | 0 and 0; GDS written (stock clock tree, not extracted, not signed) | r05 at 25db8b6 |
 | setup / hold uncertainty | 0.35 / 0.05 ns | applied | flow/constraints |
 | cell derate (long-life) | 5% OCV x 4% end of life | 1.092 / 0.95 | flow/grade |
 | SRAM late derate | typical-only model | 1.984 (ss/tt 1.816 x 1.092) | flow/grade |
