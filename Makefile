@@ -18,9 +18,9 @@ export TMPDIR = /tmp
 
 RTL_FILES ?= $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' design.json)
 SDC ?= flow/constraints/ofdr_engine.sdc
-STAGES = common synth floorplan place cts route
+STAGES = common synth floorplan place cts route final
 SOURCES = design.json $(RTL_FILES) $(SDC) flow/config.mk flow/stages.mk \
-  flow/floorplan/make_floorplan.py $(wildcard flow/hooks/*.tcl) \
+  flow/floorplan/make_floorplan.py $(wildcard flow/hooks/*.tcl) $(wildcard flow/hooks/*.py) \
   $(wildcard flow/constraints/*.sdc) $(wildcard flow/grade/*.tcl)
 
 # The flow reruns a stage when an input is newer than its result, so inputs
@@ -191,6 +191,21 @@ clock-slew-bad: views
 	@grep '^clock_slew:' $(CLOCK_SLEW_DIR)/bad.log | tail -5
 	@grep -q '^clock_slew: FAIL ss_100C_1v60 func: [0-9]* clock-tree pins over 0.1 ns' $(CLOCK_SLEW_DIR)/bad.log
 	@echo "clock slew check failed the slow corner under a 0.1 ns limit"
+
+# utilization over the notched core of the final database
+UTILIZATION = openroad -no_init -no_splash -threads 1 -exit -python scripts/utilization.py
+.PHONY: utilization utilization-bad
+utilization:
+	$(UTILIZATION) --odb $(CLOCK_ODB)
+
+# the check must fail on the bad floorplan, whose outline has no notch
+utilization-bad: views
+	@mkdir -p $(FLOW_DIR)
+	@! $(UTILIZATION) --def $(BAD_FLOORPLAN)/floorplan.def $(addprefix --lef ,$(KIT_LEFS)) \
+	  --lef build/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef > $(FLOW_DIR)/utilization_bad.log 2>&1
+	@cat $(FLOW_DIR)/utilization_bad.log
+	@grep -q '^FAIL notched core' $(FLOW_DIR)/utilization_bad.log
+	@echo "utilization check failed the outline without a notch"
 
 # picture of a stage's database, drawn from its DEF
 IMAGE_STAGE ?= 3_3_place_gp

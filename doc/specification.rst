@@ -590,7 +590,7 @@ layer    direction   width (um)  pitch (um)  use
 =======  ==========  ==========  ==========  ======================================
 met1     horizontal  0.48        row         rails along the standard-cell rows
 met4     vertical    1.6         27.14       straps over the logic
-met5     horizontal  1.6         27.2        straps, the block's supply pins
+met5     horizontal  3.2         27.2        straps, the block's supply pins
 =======  ==========  ==========  ==========  ======================================
 
 The met5 straps cross each SRAM and reach its met4 supply pins through a macro

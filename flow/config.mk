@@ -70,6 +70,11 @@ export PRE_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/hooks/detail_place.tcl
 # stage: cts
 export PRE_CTS_TCL = $(PROJECT_DIR)/flow/hooks/cts.tcl
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/hooks/cts_repair.tcl
+# Leaf buffers are clkbuf_8, so that the level above them stays under the
+# clock transition limit at the slow corner. Dummy loads would hang clock
+# buffers on leaf nets and make those nets trunks.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load \
+  -sink_clustering_buffer sky130_fd_sc_hd__clkbuf_8
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 0.15
 export OFDR_SDC = $(SDC_FILE)
@@ -77,3 +82,13 @@ export OFDR_SDC = $(SDC_FILE)
 # stage: route
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/hooks/global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/hooks/global_route_antenna.tcl
+# the flow's own repair would insert jumpers; global_route_antenna.tcl repairs
+export SKIP_ANTENNA_REPAIR = 1
+# Go on past a few overflows. With the trunks held to met4 and met5 the
+# router counts 350 or so met1 overflows that its congestion report places
+# nowhere, beside one gcell at the east sweep bank's pins.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
+export PRE_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/flow/hooks/detail_route.tcl
+export POST_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/flow/hooks/detail_route_release.tcl
+# stage: final
+export PRE_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/hooks/final_report.tcl

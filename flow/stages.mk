@@ -21,3 +21,5 @@ $(RESULTS_DIR)/3_5_place_dp.odb: $(PRE_DETAIL_PLACE_TCL)
 $(RESULTS_DIR)/4_1_cts.odb: $(STAGE_DIR)/cts.mk $(PRE_CTS_TCL) $(POST_CTS_TCL)
 
 $(RESULTS_DIR)/5_1_grt.odb: $(STAGE_DIR)/route.mk $(POST_GLOBAL_ROUTE_TCL)
+
+$(LOG_DIR)/6_report.log: $(STAGE_DIR)/final.mk $(PRE_FINAL_REPORT_TCL)

@@ -7,6 +7,9 @@ import sys
 
 import odb
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from layout_files import polygon_area, read_block, simplify  # noqa: E402
+
 # targets from the specification's floorplan
 ASPECT = 1.5
 NOTCH = (0.40, 0.35)
@@ -53,23 +56,6 @@ def read_settings(path):
     return settings
 
 
-def simplify(points):
-    # drop repeated and collinear vertices
-    points = [p for i, p in enumerate(points) if p != points[i - 1]]
-    if len(points) > 1 and points[0] == points[-1]:
-        points = points[:-1]
-    changed = True
-    while changed and len(points) > 3:
-        changed = False
-        for i in range(len(points)):
-            a, b, c = points[i - 1], points[i], points[(i + 1) % len(points)]
-            if (b[0] - a[0]) * (c[1] - b[1]) == (b[1] - a[1]) * (c[0] - b[0]):
-                del points[i]
-                changed = True
-                break
-    return points
-
-
 def inside(points, x, y):
     hit = False
     for i in range(len(points)):
@@ -105,20 +91,7 @@ args = parser.parse_args()
 args.odb = args.odb or os.environ.get("CHECK_ODB")
 settings = read_settings(args.settings)
 
-db = odb.dbDatabase.create()
-if args.def_file:
-    for lef in args.lef:
-        odb.read_lef(db, lef)
-    odb.read_def(db.getTech(), args.def_file)
-    print(f"check_floorplan: {args.def_file}")
-elif args.odb:
-    odb.read_db(db, args.odb)
-    print(f"check_floorplan: {args.odb}")
-else:
-    sys.exit("check_floorplan: give --odb, --def or CHECK_ODB")
-if db.getChip() is None:
-    sys.exit("check_floorplan: no design read")
-block = db.getChip().getBlock()
+db, block = read_block("check_floorplan", args.odb, args.def_file, args.lef)
 unit = block.getDbUnitsPerMicron()
 
 
@@ -173,11 +146,7 @@ check("core margin", core_inside and margin >= CORE_MARGIN - 0.5,
       f"core corners at least {margin:.2f} um from the die edge")
 
 # cells and utilization
-core_area = 0.0
-for index in range(len(core)):
-    (x0, y0), (x1, y1) = core[index - 1], core[index]
-    core_area += (x0 * y1 - x1 * y0) / 2
-core_area = abs(core_area)
+core_area = polygon_area(core)
 macros = []
 cell_area = 0.0
 for inst in block.getInsts():

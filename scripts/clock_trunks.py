@@ -10,6 +10,10 @@ import odb
 
 PROJECT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 GRADE = os.path.join(PROJECT, "flow", "grade", "long_life.tcl")
+sys.path.insert(0, os.path.join(PROJECT, "flow", "hooks"))
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from layout_files import read_block  # noqa: E402
+from wire_paths import wire_pieces  # noqa: E402
 
 # Cells that pass the clock on (buffers, inverters and clock gates of the
 # kit). A net that feeds any of them is a trunk, even if its output is open.
@@ -55,20 +59,7 @@ with open(args.design) as handle:
 print(f"clock_trunks: clocks {', '.join(clock_ports)}; trunks on {', '.join(trunk_layers)} "
       f"at {width_factor:g}x width and {spacing_factor:g}x spacing")
 
-db = odb.dbDatabase.create()
-if args.def_file:
-    for lef in args.lef:
-        odb.read_lef(db, lef)
-    odb.read_def(db.getTech(), args.def_file)
-    print(f"clock_trunks: {args.def_file}")
-elif args.odb:
-    odb.read_db(db, args.odb)
-    print(f"clock_trunks: {args.odb}")
-else:
-    sys.exit("clock_trunks: FAIL give --odb or --def")
-if db.getChip() is None:
-    sys.exit("clock_trunks: FAIL no design read")
-block = db.getChip().getBlock()
+db, block = read_block("clock_trunks", args.odb, args.def_file, args.lef)
 tech = db.getTech()
 unit = block.getDbUnitsPerMicron()
 trunk_levels = {tech.findLayer(name).getRoutingLevel() for name in trunk_layers}
@@ -149,19 +140,13 @@ def wire_shapes(net):
     shapes = []
     if args.guides:
         return [("guide", (guide.getLayer().getName(),), guide.getBox()) for guide in net.getGuides()]
-    paths = odb.dbWirePathItr()
-    paths.begin(net.getWire())
-    path = odb.dbWirePath()
-    while paths.getNextPath(path):
-        piece = odb.dbWirePathShape()
-        while paths.getNextShape(piece):
-            shape = piece.shape
-            if shape.isVia():
-                via = shape.getTechVia() or shape.getVia()
-                layers = (via.getBottomLayer().getName(), via.getTopLayer().getName())
-                shapes.append(("via", layers, shape.getBox()))
-            else:
-                shapes.append(("wire", (shape.getTechLayer().getName(),), shape.getBox()))
+    for shape, point in wire_pieces(net.getWire()):
+        if shape.isVia():
+            via = shape.getTechVia() or shape.getVia()
+            layers = (via.getBottomLayer().getName(), via.getTopLayer().getName())
+            shapes.append(("via", layers, shape.getBox()))
+        else:
+            shapes.append(("wire", (shape.getTechLayer().getName(),), shape.getBox()))
     decoder = odb.dbWireDecoder()
     decoder.begin(net.getWire())
     layer = None

@@ -57,7 +57,9 @@ else
 fi
 
 # project checks and hand-off views
-for target in four-state four-state-final four-state-bad scan-sim clock-trunks clock-slew handoff; do
+export SCAN_STAGE=6_final
+for target in four-state four-state-final four-state-bad scan-sim scan-sim-bad clock-trunks clock-trunks-bad \
+  clock-slew clock-slew-bad utilization utilization-bad handoff; do
   if [ "$flow_passed" -eq 1 ]; then
     make_step "$target" NUM_CORES="$cores"
   else
