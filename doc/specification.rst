@@ -574,6 +574,18 @@ balanced against their capture registers.
 edge. Both get small trees under the same rule. The tree is built to meet the
 0.5 ns clock transition limit at the slow corner.
 
+The flow's tree builder makes the tree with clkbuf_8 leaf buffers. The SRAM
+clock pins are held off the tree while it is built, because the builder would
+give the macros a tree of their own. Each SRAM then gets a leaf buffer beside
+it, fed from the net that feeds the leaf buffer of most of its capture
+registers. Every clock port drives its tree from a clkbuf_16 at the pin.
+Trunk nets get the non-default rule ``clock_trunk`` and the clock layers met4
+and met5. The detailed router takes one layer range for all nets, so the
+trunks are routed first in a pass of their own and then held as obstructions
+while the other nets are routed. A trunk reaches its pins by via stacks only,
+so every cell with a trunk pin is placed with that pin 1.0 um clear of the
+met4 straps.
+
 Two project scripts check the result on the final layout. One lists every trunk
 net with its layers and width and fails on any net outside the rule. The other
 reads the slew at each pin of the clock tree (buffers, gates and clock pins) at
@@ -589,7 +601,7 @@ and ``vssd1``. The grid has the following layers.
 layer    direction   width (um)  pitch (um)  use
 =======  ==========  ==========  ==========  ======================================
 met1     horizontal  0.48        row         rails along the standard-cell rows
-met4     vertical    1.6         27.14       straps over the logic
+met4     vertical    1.6         13.57       straps over the logic
 met5     horizontal  3.2         27.2        straps, the block's supply pins
 =======  ==========  ==========  ==========  ======================================
 

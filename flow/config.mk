@@ -82,6 +82,10 @@ export OFDR_SDC = $(SDC_FILE)
 # stage: route
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/hooks/global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/hooks/global_route_antenna.tcl
+# Repair against half the slew and capacitance limits: global route
+# parasitics read low against extraction at the SRAMs' pins and long nets
+export SLEW_MARGIN = 50
+export CAP_MARGIN = 50
 # the flow's own repair would insert jumpers; global_route_antenna.tcl repairs
 export SKIP_ANTENNA_REPAIR = 1
 # Go on past a few overflows. With the trunks held to met4 and met5 the

@@ -81,5 +81,5 @@ reason = "the scan chains are stitched in the layout, and the RTL leaves scan_in
 
 # SRAM pins
 [[timing.macro_pin]]
-name = ["*u_macro/addr0*", "*u_macro/wmask0*"]
-reason = "the SRAM view limits its address and write-mask inputs to 0.04 ns, which no kit cell meets over a routed net, so they are held to the constraints' 1.0 ns"
+name = ["*u_macro/addr0*", "*u_macro/wmask0*", "*u_macro/addr1*"]
+reason = "the SRAM view limits its address inputs of both ports and its write-mask inputs to 0.04 ns, which no kit cell meets over a routed net, so they are held to the constraints' 1.0 ns"
