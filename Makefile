@@ -18,7 +18,7 @@ export TMPDIR = /tmp
 
 RTL_FILES ?= $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' design.json)
 SDC ?= flow/constraints/ofdr_engine.sdc
-STAGES = common synth floorplan place cts route final
+STAGES = common synth floorplan place cts route eco final
 SOURCES = design.json $(RTL_FILES) $(SDC) flow/config.mk flow/stages.mk \
   flow/floorplan/make_floorplan.py $(wildcard flow/hooks/*.tcl) $(wildcard flow/hooks/*.py) \
   $(wildcard flow/constraints/*.sdc) $(wildcard flow/grade/*.tcl)

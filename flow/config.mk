@@ -82,8 +82,10 @@ export OFDR_SDC = $(SDC_FILE)
 # stage: route
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/hooks/global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/hooks/global_route_antenna.tcl
-# Repair against half the slew and capacitance limits: global route
-# parasitics read low against extraction at the SRAMs' pins and long nets
+# Repair against half the slew and capacitance limits. On run 5's routed
+# database, extraction read 1.5 ns at SRAM address pins and 66 fF on SRAM
+# outputs where global route had met 1.0 ns and 27.6 fF, and the antenna
+# diodes added later loaded their nets to 1.13 ns.
 export SLEW_MARGIN = 50
 export CAP_MARGIN = 50
 # the flow's own repair would insert jumpers; global_route_antenna.tcl repairs
@@ -94,5 +96,8 @@ export SKIP_ANTENNA_REPAIR = 1
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 export PRE_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/flow/hooks/detail_route.tcl
 export POST_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/flow/hooks/detail_route_release.tcl
+# stage: eco
+# repair slew, capacitance and hold on the extracted routed database
+export PRE_FILLCELL_TCL = $(PROJECT_DIR)/flow/hooks/eco.tcl
 # stage: final
 export PRE_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/hooks/final_report.tcl

@@ -20,6 +20,13 @@ $(RESULTS_DIR)/3_5_place_dp.odb: $(PRE_DETAIL_PLACE_TCL)
 
 $(RESULTS_DIR)/4_1_cts.odb: $(STAGE_DIR)/cts.mk $(PRE_CTS_TCL) $(POST_CTS_TCL)
 
-$(RESULTS_DIR)/5_1_grt.odb: $(STAGE_DIR)/route.mk $(POST_GLOBAL_ROUTE_TCL)
+$(RESULTS_DIR)/5_1_grt.odb: $(STAGE_DIR)/route.mk $(POST_GLOBAL_ROUTE_TCL) $(PROJECT_DIR)/flow/hooks/signal_guides.tcl
+
+$(RESULTS_DIR)/5_2_route.odb: $(PRE_DETAIL_ROUTE_TCL) $(POST_DETAIL_ROUTE_TCL) \
+  $(PROJECT_DIR)/flow/hooks/trunk_route.tcl $(PROJECT_DIR)/flow/hooks/trunk_shapes.py \
+  $(PROJECT_DIR)/flow/hooks/trunk_hold.tcl
+
+$(RESULTS_DIR)/5_3_fillcell.odb: $(STAGE_DIR)/eco.mk $(PRE_FILLCELL_TCL) $(PROJECT_DIR)/flow/hooks/eco_extract.tcl \
+  $(PROJECT_DIR)/flow/hooks/trunk_hold.tcl
 
 $(LOG_DIR)/6_report.log: $(STAGE_DIR)/final.mk $(PRE_FINAL_REPORT_TCL)

@@ -58,3 +58,27 @@ clock. Not run on this database: extraction, the sign-off command, DRC and LVS
 decks, IR drop, and the clock checks. The clock tree is the stock one, so the
 trunk rule is not met. ``runs/routed.png`` shows the routed block, coloured
 as ``runs/placed.png``.
+
+Sign-off on this database
+-------------------------
+
+A later full ``signoff run`` (commit 1c75788's configuration, with feed
+points from ``flow/scripts/power_sources.py`` and the final report's
+obstruction fix applied by hand) judged this database in both modes. Every
+check passed apart from rows still on the pending list and ``electrical``:
+
+.. code-block:: text
+
+   fail slew/func/ss_100C_1v60: 230 pins over; worst .../g_copy[0].u_sram/u_macro/addr0[2] 1.512 ns (at most 1)
+   fail capacitance/func/ss_100C_1v60: 8 pins over; worst u_gauge_unit/u_window_table/u_sram/u_macro/dout0[29] 65.9 fF (at most 27.56)
+   fail slew/func/tt_025C_1v80: 4 pins over; worst .../g_bank[3].u_sram/u_macro/addr1[0] 0.1761 ns (at most 0.04)
+   fail port_buffers: 1 ports meet logic with no buffer or pad between: scan_in[7]
+
+Most of the 230 pins are antenna diodes on nets at 1.13 ns, which the diodes
+themselves loaded after the flow's repair. The SRAM output nets were
+lengthened by the detailed router beyond what global routing estimated.
+Figures of that run: setup +1.22 ns (ss_100C_1v60), hold +0.135 ns
+(ff_n40C_1v95), 0 router and 0 DRC faults, LVS clean, IR drop 0.30%, power
+118.4 mW at tt_025C_1v80, clock skew 0.80 ns. The fixes (global-route repair
+at 50% margins and again after the diodes, a buffer at every bare input port,
+``addr1`` under the listed SRAM pins) went into run 8.

@@ -1,10 +1,13 @@
 include = ["signoff/ofdr_engine.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/results/sky130hd/ofdr_engine/base/1_2_yosys.v"
-odb = "build/flow/results/sky130hd/ofdr_engine/base/6_final.odb"
-gds = "build/flow/results/sky130hd/ofdr_engine/base/6_final.gds"
+synth = "$flow/results/sky130hd/ofdr_engine/base/1_2_yosys.v"
+odb = "$flow/results/sky130hd/ofdr_engine/base/6_final.odb"
+gds = "$flow/results/sky130hd/ofdr_engine/base/6_final.gds"
 
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"

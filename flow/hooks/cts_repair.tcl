@@ -130,6 +130,28 @@ foreach clock [all_clocks] {
   }
 }
 
+# Buffer each input port that still meets logic directly. Scan stitching
+# after the flow's port buffering joined scan_in[7] straight to a flip-flop.
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+  set bare 0
+  foreach iterm [$net getITerms] {
+    set cell [lindex [get_lib_cells -quiet [[[$iterm getInst] getMaster] getName]] 0]
+    if {$cell eq "" || ![get_property $cell is_buffer]} {
+      set bare 1
+    }
+  }
+  if {!$bare} continue
+  set box [$bterm getBBox]
+  set x [expr {min(max([$box xCenter], [$core xMin] + $margin), [$core xMax] - $margin)}]
+  set y [expr {min(max([$box yCenter], [$core yMin] + $margin), [$core yMax] - $margin)}]
+  insert_buffer -net [sta::find_net [$net getName]] -buffer_cell sky130_fd_sc_hd__buf_2 \
+    -buffer_name port_buffer_[regsub -all {[^A-Za-z0-9]} [$bterm getName] _] \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+  puts "cts: buffer at input port [$bterm getName]"
+}
+
 # Repeat the runs from the port buffers that are long enough to break the
 # clock transition limit at the slow corner (core_clk crosses half the die).
 repair_clock_nets -max_wire_length 600

@@ -5,9 +5,6 @@
 # by the rule's extra spacing, and their pins are disconnected.
 # detail_route_release.tcl puts the trunks' wires and pins back. The shapes
 # come from a Python session, which alone can walk a wire.
-global trunk_hold
-set block [ord::get_db_block]
-set tech [ord::get_db_tech]
 set hooks [file dirname [info script]]
 set trunk_odb $::env(RESULTS_DIR)/5_2_trunks.odb
 set trunk_def $::env(RESULTS_DIR)/5_2_trunks.def
@@ -20,22 +17,4 @@ exec env TRUNK_ODB=$grt_odb TRUNK_ODB_OUT=$trunk_odb TRUNK_DEF=$trunk_def \
 exec openroad -no_init -no_splash -exit -threads 1 -python $hooks/trunk_shapes.py $trunk_odb $trunk_def $shapes_file \
   >@ stdout 2>@ stderr
 
-set trunk_hold [dict create obstructions {} pins {} def $trunk_def]
-set handle [open $shapes_file]
-while {[gets $handle line] >= 0} {
-  lassign $line layer x0 y0 x1 y1
-  dict lappend trunk_hold obstructions [odb::dbObstruction_create $block [$tech findLayer $layer] $x0 $y0 $x1 $y1]
-}
-close $handle
-set trunks 0
-foreach net [$block getNets] {
-  set rule [$net getNonDefaultRule]
-  if {$rule eq "NULL" || [$rule getName] ne "clock_trunk"} continue
-  foreach iterm [$net getITerms] {
-    dict lappend trunk_hold pins $iterm $net
-    $iterm disconnect
-  }
-  $net clearGuides
-  incr trunks
-}
-puts "detail_route: $trunks trunk nets held as [llength [dict get $trunk_hold obstructions]] obstructions"
+source $hooks/trunk_hold.tcl

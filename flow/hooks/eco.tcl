@@ -1,0 +1,106 @@
+# Repair on the routed database
+
+# Extraction drops the router's patches from the database it runs in, so
+# each corner is extracted in a session of its own from a copy.
+set block [ord::get_db_block]
+set hooks [file dirname [info script]]
+set eco_odb $::env(RESULTS_DIR)/5_2_eco_in.odb
+set eco_def $::env(RESULTS_DIR)/5_2_eco_in.def
+write_db $eco_odb
+write_def $eco_def
+set rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane
+foreach {corner model} {slow max fast min} {
+  set spef($corner) $::env(RESULTS_DIR)/5_2_route_$corner.spef
+  file delete $spef($corner)
+  exec env ECO_ODB=$eco_odb ECO_RULES=$rules/rules.openrcx.sky130A.$model.calibre ECO_SPEF=$spef($corner) \
+    openroad -no_init -no_splash -exit -threads $::env(NUM_CORES) $hooks/eco_extract.tcl >@ stdout 2>@ stderr
+  if {![file exists $spef($corner)]} {
+    error "eco: no parasitics extracted for the $corner corner"
+  }
+}
+
+# constraints on the built tree, with the extracted parasitics
+set ::clock_tree_built 1
+source $::env(OFDR_SDC)
+set_propagated_clock [all_clocks]
+foreach corner {slow fast} {
+  read_spef -corner $corner $spef($corner)
+}
+report_worst_slack -max
+report_worst_slack -min
+report_check_types -max_slew -max_capacitance -violators
+
+# cells and masters before the repair
+set before {}
+foreach inst [$block getInsts] {
+  dict set before $inst [[$inst getMaster] getName]
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+
+# repair slew, capacitance and hold against the extraction
+global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -hold -hold_margin 0.05 -verbose
+
+# resized cells move with the new ones, the rest stay locked
+foreach inst [$block getInsts] {
+  if {[dict exists $before $inst] && [dict get $before $inst] ne [[$inst getMaster] getName]} {
+    $inst setPlacementStatus PLACED
+  }
+}
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
+check_placement -verbose
+
+# new and resized cells lose the wires of their nets
+set changed {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+  if {[dict exists $before $inst] && [dict get $before $inst] eq [[$inst getMaster] getName]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set changed $net 1
+    }
+  }
+}
+foreach net [dict keys $changed] {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental
+set added [expr {[llength [$block getInsts]] - [dict size $before]}]
+puts "eco: $added cells added, [dict size $changed] nets to route again"
+if {![dict size $changed]} {
+  puts "eco: nothing to repair"
+  return
+}
+source $hooks/signal_guides.tcl
+
+# Hold the routed trunks as obstructions while the other nets are routed,
+# as in the main pass; detail_route_release.tcl puts them back.
+set trunk_def $eco_def
+set shapes_file $::env(RESULTS_DIR)/5_2_eco_trunks.shapes
+exec openroad -no_init -no_splash -exit -threads 1 -python $hooks/trunk_shapes.py $eco_odb $eco_def $shapes_file \
+  >@ stdout 2>@ stderr
+source $hooks/trunk_hold.tcl
+
+# route the changes
+set arguments [list -output_drc $::env(REPORTS_DIR)/5_2_eco_drc.rpt -verbose 1]
+if {[info exists ::env(OR_SEED)]} {
+  lappend arguments -or_seed $::env(OR_SEED)
+}
+detailed_route {*}$arguments
+
+# diodes where the new routes break the antenna rule
+if {[check_antennas]} {
+  repair_antennas -iterations 3 -ratio_margin 30 -diode_only
+  detailed_route {*}$arguments
+}
+source $hooks/detail_route_release.tcl
+global_connect
