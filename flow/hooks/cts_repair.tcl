@@ -394,8 +394,14 @@ dict for {inst boxes} $trunk_pins {
   lappend held $inst
 }
 detailed_placement
-foreach inst $held {
-  $inst setPlacementStatus PLACED
+
+# Keep every cell with a trunk pin where it is from here on. In run 8 the
+# legalization after global route's repair slid five leaf buffers back
+# beside the straps, and two of their stacks shorted to them.
+dict for {inst boxes} $trunk_pins {
+  if {![[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus FIRM
+  }
 }
 check_placement -verbose
 estimate_parasitics -placement
