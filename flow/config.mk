@@ -90,9 +90,7 @@ export SLEW_MARGIN = 50
 export CAP_MARGIN = 50
 # the flow's own repair would insert jumpers; global_route_antenna.tcl repairs
 export SKIP_ANTENNA_REPAIR = 1
-# Go on past a few overflows. With the trunks held to met4 and met5 the
-# router counts 350 or so met1 overflows that its congestion report places
-# nowhere, beside one gcell at the east sweep bank's pins.
+# Go on past a few overflows, which the detailed router can clear.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 export PRE_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/flow/hooks/detail_route.tcl
 export POST_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/flow/hooks/detail_route_release.tcl

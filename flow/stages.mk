@@ -20,7 +20,7 @@ $(RESULTS_DIR)/3_5_place_dp.odb: $(PRE_DETAIL_PLACE_TCL)
 
 $(RESULTS_DIR)/4_1_cts.odb: $(STAGE_DIR)/cts.mk $(PRE_CTS_TCL) $(POST_CTS_TCL)
 
-$(RESULTS_DIR)/5_1_grt.odb: $(STAGE_DIR)/route.mk $(POST_GLOBAL_ROUTE_TCL) $(PROJECT_DIR)/flow/hooks/signal_guides.tcl
+$(RESULTS_DIR)/5_1_grt.odb: $(STAGE_DIR)/route.mk $(PRE_GLOBAL_ROUTE_TCL) $(POST_GLOBAL_ROUTE_TCL) $(PROJECT_DIR)/flow/hooks/signal_guides.tcl
 
 $(RESULTS_DIR)/5_2_route.odb: $(PRE_DETAIL_ROUTE_TCL) $(POST_DETAIL_ROUTE_TCL) \
   $(PROJECT_DIR)/flow/hooks/trunk_route.tcl $(PROJECT_DIR)/flow/hooks/trunk_shapes.py \

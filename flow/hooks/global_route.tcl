@@ -1,11 +1,16 @@
 # Global routing
 
+# Route the clock nets on the signal layers here too. With met5 open to the
+# clocks, the router also took it for signal nets at the chirp tables'
+# SRAMs (run 7), whose routes then crossed the macros below. The trunks'
+# guides are lifted to met4 and met5 afterwards (signal_guides.tcl).
+set signal_layers $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_routing_layers -signal $signal_layers -clock $signal_layers
+
 # Reserve more of the lower layers for the detailed router. The placer would
 # read these figures too, so they are set only here.
-# With the clock trunks held to met4 and met5, met1 overflowed in 348 to 367
-# places at 0.45 and at 0.3; 0.15 routed clean.
-set_global_routing_layer_adjustment met1 0.15
-set_global_routing_layer_adjustment met2 0.3
+set_global_routing_layer_adjustment met1 0.45
+set_global_routing_layer_adjustment met2 0.35
 set_global_routing_layer_adjustment met3 0.1
 set_global_routing_layer_adjustment met4 0.1
 

@@ -1,36 +1,12 @@
-# Signal guides on the trunk layers
+# Guides on the trunk layers
 
-# The incremental routes after repair take met5, which the global router
-# offers for the clock trunks, for a few signal nets. Move each such guide to
-# the highest signal layer of the same direction; met5 is no signal layer.
-set block [ord::get_db_block]
-set tech [ord::get_db_tech]
-set top [$block getMaxRoutingLayer]
-set moved {}
-foreach net [$block getNets] {
-  set rule [$net getNonDefaultRule]
-  if {$rule ne "NULL" && [$rule getName] eq "clock_trunk"} continue
-  set guides [$net getGuides]
-  set high 0
-  foreach guide $guides {
-    if {[[$guide getLayer] getRoutingLevel] > $top} {
-      set high 1
-    }
-  }
-  if {!$high} continue
+# rewrite a net's guides with each layer mapped by a command prefix
+proc map_guide_layers {net mapping} {
   set entries {}
-  foreach guide $guides {
-    set layer [$guide getLayer]
-    if {[$layer getRoutingLevel] > $top} {
-      set level $top
-      while {[[$tech findRoutingLayer $level] getDirection] ne [$layer getDirection]} {
-        incr level -1
-      }
-      set layer [$tech findRoutingLayer $level]
-    }
+  foreach guide [$net getGuides] {
     set box [$guide getBox]
-    lappend entries [list $layer [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
-      [$guide isCongested] [$guide isConnectedToTerm] [$guide isJumper]]
+    lappend entries [list [{*}$mapping [$guide getLayer]] [$guide getViaLayer] [$box xMin] [$box yMin] \
+      [$box xMax] [$box yMax] [$guide isCongested] [$guide isConnectedToTerm] [$guide isJumper]]
   }
   $net clearGuides
   foreach entry $entries {
@@ -39,6 +15,59 @@ foreach net [$block getNets] {
     $guide setIsConnectedToTerm $term
     $guide setIsJumper $jumper
   }
-  lappend moved [$net getName]
+}
+
+# Move any signal guide above the signal layers to the highest signal layer
+# of the same direction; met5 is no signal layer. Incremental routes after
+# repair took met5 for a few signal nets while it was open to the clocks.
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set top [$block getMaxRoutingLayer]
+set move_down [list apply {{layer} {
+  if {[$layer getRoutingLevel] <= [[ord::get_db_block] getMaxRoutingLayer]} {
+    return $layer
+  }
+  set tech [ord::get_db_tech]
+  set level [[ord::get_db_block] getMaxRoutingLayer]
+  while {[[$tech findRoutingLayer $level] getDirection] ne [$layer getDirection]} {
+    incr level -1
+  }
+  return [$tech findRoutingLayer $level]
+}}]
+set moved {}
+foreach net [$block getNets] {
+  set rule [$net getNonDefaultRule]
+  if {$rule ne "NULL" && [$rule getName] eq "clock_trunk"} continue
+  foreach guide [$net getGuides] {
+    if {[[$guide getLayer] getRoutingLevel] > $top} {
+      map_guide_layers $net $move_down
+      lappend moved [$net getName]
+      break
+    }
+  }
 }
 puts "global_route: guides of [llength $moved] signal nets moved down to the signal layers: $moved"
+
+# Lift the trunks' guides above the pin layer to the trunk layer of the same
+# direction (the layers that the rule widens, met4 upright and met5 across),
+# for the trunk pass of detailed routing, which routes only on those.
+set lifted 0
+foreach net [$block getNets] {
+  set rule [$net getNonDefaultRule]
+  if {$rule eq "NULL" || [$rule getName] ne "clock_trunk"} continue
+  set trunk_layers {}
+  foreach layer [$tech getLayers] {
+    if {[$layer getType] eq "ROUTING" && [$rule getLayerRule $layer] ne "NULL"
+      && [[$rule getLayerRule $layer] getWidth] > [$layer getWidth]} {
+      dict set trunk_layers [$layer getDirection] $layer
+    }
+  }
+  map_guide_layers $net [list apply {{trunk_layers layer} {
+    if {[$layer getRoutingLevel] <= 1} {
+      return $layer
+    }
+    return [dict get $trunk_layers [$layer getDirection]]
+  }} $trunk_layers]
+  incr lifted
+}
+puts "global_route: guides of $lifted trunk nets lifted to the trunk layers"

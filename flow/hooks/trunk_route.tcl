@@ -9,8 +9,17 @@
 read_db $::env(TRUNK_ODB)
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
-set trunk_layers [[$tech findRoutingLayer [$block getMinLayerForClock]] getName]-[[$tech findRoutingLayer \
-  [$block getMaxLayerForClock]] getName]
+set rule [$block findNonDefaultRule clock_trunk]
+set levels {}
+foreach layer [$tech getLayers] {
+  if {[$layer getType] eq "ROUTING" && [$rule getLayerRule $layer] ne "NULL"
+      && [[$rule getLayerRule $layer] getWidth] > [$layer getWidth]} {
+    lappend levels [$layer getRoutingLevel]
+  }
+}
+set levels [lsort -integer $levels]
+set trunk_layers [[$tech findRoutingLayer [lindex $levels 0]] getName]-[[$tech findRoutingLayer \
+  [lindex $levels end]] getName]
 
 # take every other net off the pass
 set held 0
