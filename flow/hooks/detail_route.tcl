@@ -10,6 +10,34 @@ set trunk_odb $::env(RESULTS_DIR)/5_2_trunks.odb
 set trunk_def $::env(RESULTS_DIR)/5_2_trunks.def
 set shapes_file $::env(RESULTS_DIR)/5_2_trunks.shapes
 set grt_odb $::env(RESULTS_DIR)/5_1_grt_trunk_in.odb
+
+# Give each trunk pin a guide stack from its pin layer up to the lowest trunk
+# layer. Global routing's guides were lifted to the trunk layers, and the
+# trunk pass needs the guides of a net to join from layer to layer.
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set stacks 0
+foreach net [$block getNets] {
+  set rule [$net getNonDefaultRule]
+  if {$rule eq "NULL" || [$rule getName] ne "clock_trunk"} continue
+  set bottom 0
+  foreach layer [$tech getLayers] {
+    if {[$layer getType] eq "ROUTING" && [$rule getLayerRule $layer] ne "NULL"
+      && [[$rule getLayerRule $layer] getWidth] > [$layer getWidth]
+      && ($bottom == 0 || [$layer getRoutingLevel] < $bottom)} {
+      set bottom [$layer getRoutingLevel]
+    }
+  }
+  foreach guide [$net getGuides] {
+    if {[[$guide getLayer] getRoutingLevel] > 1} continue
+    for {set level 2} {$level <= $bottom} {incr level} {
+      odb::dbGuide_create $net [$tech findRoutingLayer $level] [$tech findRoutingLayer [expr {$level + 1}]] \
+        [$guide getBox] 0
+    }
+    incr stacks
+  }
+}
+puts "detail_route: guide stacks at $stacks trunk pins"
 write_db $grt_odb
 exec env TRUNK_ODB=$grt_odb TRUNK_ODB_OUT=$trunk_odb TRUNK_DEF=$trunk_def \
   TRUNK_DRC=$::env(REPORTS_DIR)/5_2_trunks_drc.rpt \
