@@ -579,12 +579,18 @@ clock pins are held off the tree while it is built, because the builder would
 give the macros a tree of their own. Each SRAM then gets a leaf buffer beside
 it, fed from the net that feeds the leaf buffer of most of its capture
 registers. Every clock port drives its tree from a clkbuf_16 at the pin.
-Trunk nets get the non-default rule ``clock_trunk`` and the clock layers met4
-and met5. The detailed router takes one layer range for all nets, so the
-trunks are routed first in a pass of their own and then held as obstructions
-while the other nets are routed. A trunk reaches its pins by via stacks only,
-so every cell with a trunk pin is placed with that pin 1.0 um clear of the
-met4 straps.
+Trunk nets get the non-default rule ``clock_trunk``. Global routing keeps
+every net on met1 to met4, because with met5 open to the clocks it also took
+met5 for signal nets over the SRAMs. The trunks' guides are then lifted to
+met4 (upright) and met5 (across). The detailed router takes one layer range
+for all nets, so the trunks are routed first in a pass of their own on met4
+and met5 and then held as obstructions while the other nets are routed.
+A trunk reaches its pins by via stacks only, so every cell with a trunk pin
+is placed with that pin 1.0 um clear of the met4 straps and held there.
+
+After detailed routing, a repair stage extracts both corners and repairs
+slew, capacitance and hold against the extraction, with unchanged cells
+locked and the trunks held as in the main pass.
 
 Two project scripts check the result on the final layout. One lists every trunk
 net with its layers and width and fails on any net outside the rule. The other

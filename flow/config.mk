@@ -99,3 +99,7 @@ export POST_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/flow/hooks/detail_route_release.tc
 export PRE_FILLCELL_TCL = $(PROJECT_DIR)/flow/hooks/eco.tcl
 # stage: final
 export PRE_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/hooks/final_report.tcl
+# the platform's supply names for the flow's own IR analysis (VDD, VSS)
+# are not this block's
+export PWR_NETS_VOLTAGES = VPWR 1.8
+export GND_NETS_VOLTAGES = VGND 0.0
