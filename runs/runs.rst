@@ -11,14 +11,16 @@ r01  synthesis            f71437d       -         -        -         -         -
 r02  global placement     ec28e99       +1.26     0        +0.055    -         -            66,693     no scan; ideal clocks
 r03  detailed route       ec28e99       +0.50     0        -         0         416 (met4)   -          stopped; turned west tables
 r04  detailed placement   1bbe34a       +1.94     0        -         -         -            66,735     scan, skid register
-r05  detailed route, GDS  25db8b6       +1.57     0        -         0         0            66,735     stock tree; not extracted
+r05  detailed route, GDS  25db8b6       +1.57     0        -         0         0            66,735     stock tree; see r05
 r06  detailed route       936518b*      +1.29     0        +0.11     0         11 (trunk)   -          trunk rule; stopped twice
 r07  detailed route       be6307a       -         -        -         0         3 + 12       -          trunk clearance; SRAM shorts
 r08  trunk pass           d84b359       -         -        +0.152    0         5 (trunk)    -          repair margins; stopped
+r09  sign-off             6c63402       +1.38     0        +0.136    0         0            73,467     SIGNOFF OPEN: antenna (6)
 ===  ===================  ============  ========  =======  ========  ========  ===========  =========  ============================
 
 r03's slack is after the clock tree with propagated clocks; its global route
 had no overflow (13.4% of the resources used). From r06 on, slack and hold
 at global route come from global-route parasitics with propagated clocks.
 r06 ran uncommitted work on top of 936518b that landed, with the clearance
-change of r07, in be6307a.
+change of r07, in be6307a. r09's figures are sign-off's, extracted; its
+cells are placed cells with fill left out.

@@ -35,14 +35,27 @@ outline = [(p.x() / scale, p.y() / scale) for p in block.getDieAreaPolygon().get
 if outline[0] == outline[-1]:
     outline.pop()
 die = block.getDieArea()
-whole = f"RECT  {die.xMin() / scale:g} {die.yMin() / scale:g} {die.xMax() / scale:g} {die.yMax() / scale:g} ;"
+die_box = [die.xMin() / scale, die.yMin() / scale, die.xMax() / scale, die.yMax() / scale]
 pieces = [f"RECT  {x0:g} {y0:g} {x1:g} {y1:g} ;" for x0, y0, x1, y1 in slabs(outline)]
+
+
+# The obstruction over the whole block can reach past the die (by 0.22 um
+# on the west edge in run 9), so any rectangle that covers the die is taken
+# for it.
+def cut(match):
+    x0, y0, x1, y1 = (float(value) for value in match.group(2).split())
+    if x0 > die_box[0] or y0 > die_box[1] or x1 < die_box[2] or y1 < die_box[3]:
+        return match.group(0)
+    return "\n".join(match.group(1) + piece for piece in pieces)
+
+
 with open(lef) as file:
     text = file.read()
-text, count = re.subn(r"^( *)" + re.escape(whole) + r"$",
-                      lambda match: "\n".join(match.group(1) + piece for piece in pieces), text, flags=re.M)
-if not count:
-    raise SystemExit(f"handoff: no whole-block obstruction '{whole}' found in {lef}")
+text, count = re.subn(r"^( *)RECT +([-0-9.e]+ +[-0-9.e]+ +[-0-9.e]+ +[-0-9.e]+) *;$",
+                      lambda match: cut(match), text, flags=re.M)
+if pieces[0] not in text:
+    raise SystemExit(f"handoff: no whole-block obstruction found in {lef}")
+count = text.count(pieces[0])
 with open(lef, "w") as file:
     file.write(text)
 print(f"handoff: {count} layer obstructions cut to the outline of {len(outline)} corners ({len(pieces)} rectangles)")
