@@ -16,11 +16,13 @@ r06  detailed route       936518b*      +1.29     0        +0.11     0         1
 r07  detailed route       be6307a       -         -        -         0         3 + 12       -          trunk clearance; SRAM shorts
 r08  trunk pass           d84b359       -         -        +0.152    0         5 (trunk)    -          repair margins; stopped
 r09  sign-off             6c63402       +1.38     0        +0.136    0         0            73,467     SIGNOFF OPEN: antenna (6)
+r10  detailed route       941a34e*      -         -        -         0         0, 1 trunk   -          trunk-pass diodes; unfinished
 ===  ===================  ============  ========  =======  ========  ========  ===========  =========  ============================
 
 r03's slack is after the clock tree with propagated clocks; its global route
 had no overflow (13.4% of the resources used). From r06 on, slack and hold
 at global route come from global-route parasitics with propagated clocks.
 r06 ran uncommitted work on top of 936518b that landed, with the clearance
-change of r07, in be6307a. r09's figures are sign-off's, extracted; its
+change of r07, in be6307a; r10 ran a change that is not committed (see its
+record). r09's figures are sign-off's, extracted; its
 cells are placed cells with fill left out.
