@@ -1,5 +1,5 @@
 Run 6: clock trunks under the non-default rule
-=============================================
+==============================================
 
 Run 6 rebuilt the clock tree of run 4's placed database with the trunk rule
 (``clock_trunk``, twice the minimum width and spacing on met4 and met5) and
