@@ -139,3 +139,9 @@ max = 66
 figure = "pass_cycles"
 value = "bench_window_cycles / bench_passes"
 max = 4112
+
+# outline at RTL freeze: the notched die's bounding box, 3,173.10 x 2,115.40 um,
+# which 45% starting utilization gives
+[[goal]]
+figure = "die_area_um2"
+max = 6712400

@@ -332,9 +332,11 @@ proc strap_clear {straps boxes offset} {
 
 # rows and fixed cells by row
 set rows {}
+set row_orients {}
 foreach row [$block getRows] {
   set box [$row getBBox]
   dict lappend rows [$box yMin] [list [$box xMin] [$box xMax]]
+  dict set row_orients [$box yMin] [$row getOrient]
 }
 set blocked {}
 foreach inst [$block getInsts] {
@@ -360,7 +362,26 @@ proc site_free {rows blocked y x0 x1} {
   return 1
 }
 
+# Give the trunks clock buffers. The long-wire repair above uses buf_16,
+# whose pins span 9.95 um, and the straps leave 9.97 um clear, so run 9
+# found no site for two of them.
+set swapped 0
+dict for {net trunk} [clock_tree_nets] {
+  if {!$trunk} continue
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![regexp {^sky130_fd_sc_hd__buf_(\d+)$} [[$inst getMaster] getName] -> drive]} continue
+    set master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_$drive]
+    if {$master ne "NULL"} {
+      $inst swapMaster $master
+      incr swapped
+    }
+  }
+}
+puts "cts: $swapped buffers on trunk nets swapped for clock buffers"
+
 set site [[[lindex [$block getRows] 0] getSite] getWidth]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set trunk_pins {}
 dict for {net trunk} [clock_tree_nets] {
   if {!$trunk} continue
@@ -368,30 +389,55 @@ dict for {net trunk} [clock_tree_nets] {
     dict lappend trunk_pins [$iterm getInst] [$iterm getBBox]
   }
 }
+
+# Search the cell's own row first, then rows further off, and take the
+# nearest clear site. Run 9 searched the own row alone, 30 sites each way,
+# and left three clkbuf_16 cells beside the straps where fixed cells filled
+# the row's few clear sites.
+set max_rows 12
+set max_sites 120
 set held {}
 set stuck {}
 dict for {inst boxes} $trunk_pins {
   if {[[$inst getMaster] isBlock] || [strap_clear $straps $boxes 0]} continue
   set box [$inst getBBox]
   set best ""
-  for {set index 2} {$index <= 61} {incr index} {
-    set step [expr {$index % 2 ? ($index / 2) : -($index / 2)}]
-    set offset [expr {$step * $site}]
-    if {[strap_clear $straps $boxes $offset]
-      && [site_free $rows $blocked [$box yMin] [expr {[$box xMin] + $offset}] [expr {[$box xMax] + $offset}]]} {
-      set best $offset
-      break
+  set best_cost 0
+  for {set row 0} {$row <= $max_rows} {incr row} {
+    set dy [expr {$row * $row_height}]
+    if {$best ne "" && $dy >= $best_cost} break
+    foreach shift [lsort -unique [list $dy [expr {-$dy}]]] {
+      set y [expr {[$box yMin] + $shift}]
+      if {![dict exists $rows $y]} continue
+      for {set index 0} {$index <= 2 * $max_sites} {incr index} {
+        set step [expr {$index % 2 ? -(($index + 1) / 2) : $index / 2}]
+        set offset [expr {$step * $site}]
+        set cost [expr {abs($offset) + $dy}]
+        if {$best ne "" && $cost >= $best_cost} break
+        if {[strap_clear $straps $boxes $offset]
+          && [site_free $rows $blocked $y [expr {[$box xMin] + $offset}] [expr {[$box xMax] + $offset}]]} {
+          set best [list $offset $shift]
+          set best_cost $cost
+          break
+        }
+      }
     }
   }
   if {$best eq ""} {
     lappend stuck [$inst getName]
     continue
   }
+  lassign $best offset shift
   lassign [$inst getLocation] x y
-  $inst setLocation [expr {$x + $best}] $y
+  set y_row [expr {[$box yMin] + $shift}]
+  $inst setOrient [dict get $row_orients $y_row]
+  $inst setLocation [expr {$x + $offset}] [expr {$y + $shift}]
   $inst setPlacementStatus FIRM
-  dict lappend blocked [$box yMin] [list [expr {[$box xMin] + $best}] [expr {[$box xMax] + $best}]]
+  dict lappend blocked $y_row [list [expr {[$box xMin] + $offset}] [expr {[$box xMax] + $offset}]]
   lappend held $inst
+}
+if {[llength $stuck]} {
+  error "cts: no site clear of the $bottom_trunk_layer straps within $max_rows rows for $stuck"
 }
 detailed_placement
 
@@ -405,8 +451,7 @@ dict for {inst boxes} $trunk_pins {
 }
 check_placement -verbose
 estimate_parasitics -placement
-puts "cts: [llength $held] cells with trunk pins moved clear of the $bottom_trunk_layer straps,\
-  [llength $stuck] without a clear site: $stuck"
+puts "cts: [llength $held] cells with trunk pins moved clear of the $bottom_trunk_layer straps"
 
 # Long-life trunk rule: every trunk net gets the widened rule and the trunk
 # layers, and every leaf net keeps the default rule on the signal layers.
