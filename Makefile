@@ -148,13 +148,16 @@ KIT_LEFS = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
 clock-trunks:
 	$(CLOCK_TRUNKS) --odb $(CLOCK_ODB) $(CLOCK_TRUNKS_ARGS)
 
-# the check must fail on a copy of the final DEF whose root trunk has lost
-# its wide rule, so that its wires read back at the minimum width
+# The check must fail on a copy of the final DEF whose root trunk has lost
+# its wide rule, so that its wires read back at the minimum width, and whose
+# met4 straps are widened from 1.6 to 6.0 um, into the trunks' spacing.
 BAD_TRUNK = clknet_0_core_clk_regs
 clock-trunks-bad: views
 	@mkdir -p $(FLOW_DIR)
 	awk -v net='$(BAD_TRUNK)' '$$1 == "-" && $$2 == net {inside = 1} \
-	  inside {gsub(/\+ NONDEFAULTRULE [^ ]+/, "")} inside && /;[ ]*$$/ {inside = 0} {print}' \
+	  inside {gsub(/\+ NONDEFAULTRULE [^ ]+/, "")} inside && /;[ ]*$$/ {inside = 0} \
+	  /^SPECIALNETS/ {special = 1} /^END SPECIALNETS/ {special = 0} \
+	  special {sub(/met4 1600 \+ SHAPE STRIPE/, "met4 6000 + SHAPE STRIPE")} {print}' \
 	  $(RESULTS)/6_final.def > $(FLOW_DIR)/clock_trunks_bad.def
 	@! $(CLOCK_TRUNKS) --def $(FLOW_DIR)/clock_trunks_bad.def $(addprefix --lef ,$(KIT_LEFS) $(wildcard build/views/*.lef)) \
 	  > $(FLOW_DIR)/clock_trunks_bad.log 2>&1
@@ -162,7 +165,9 @@ clock-trunks-bad: views
 	@grep -q '^FAIL trunk rule' $(FLOW_DIR)/clock_trunks_bad.log
 	@grep -q '^clock_trunks: $(BAD_TRUNK): .* um wire on met' $(FLOW_DIR)/clock_trunks_bad.log || \
 	  { echo "clock-trunks-bad: the narrowed wires of $(BAD_TRUNK) were not found"; exit 1; }
-	@echo "clock trunk check failed the narrowed trunk $(BAD_TRUNK)"
+	@grep -q '^FAIL strap spacing' $(FLOW_DIR)/clock_trunks_bad.log || \
+	  { echo "clock-trunks-bad: the widened met4 straps were not found"; exit 1; }
+	@echo "clock trunk check failed the narrowed trunk $(BAD_TRUNK) and the widened straps"
 
 # slew at every clock-tree pin, at each corner and mode, on extracted parasitics
 CLOCK_CORNERS = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95

@@ -145,6 +145,11 @@ def wire_shapes(net):
             via = shape.getTechVia() or shape.getVia()
             layers = (via.getBottomLayer().getName(), via.getTopLayer().getName())
             shapes.append(("via", layers, shape.getBox()))
+            for box in via.getBoxes():
+                if box.getTechLayer().getType() == "ROUTING":
+                    placed = (box.xMin() + point[0], box.yMin() + point[1], box.xMax() + point[0],
+                              box.yMax() + point[1])
+                    shapes.append(("landing", (box.getTechLayer().getName(),), placed))
         else:
             shapes.append(("wire", (shape.getTechLayer().getName(),), shape.getBox()))
     decoder = odb.dbWireDecoder()
@@ -166,6 +171,7 @@ def wire_shapes(net):
 
 # trunk nets: wires and widths
 faults = []
+trunk_shapes = []
 print(f"{'trunk net':60s} {'clock':9s} {'rule':12s} layers (length um, narrowest um); pin stacks")
 for name in sorted(trunks):
     net, clock = trunks[name]
@@ -197,6 +203,12 @@ for name in sorted(trunks):
                               f"{um(box.yMin()):.2f}) away from its pins")
             continue
         layer = tech.findLayer(layers[0])
+        if kind == "landing" or (kind == "wire" and layer.getRoutingLevel() in trunk_levels):
+            if layer.getRoutingLevel() in trunk_levels:
+                corners = box if kind == "landing" else (box.xMin(), box.yMin(), box.xMax(), box.yMax())
+                trunk_shapes.append((name, layer.getName(), corners))
+            if kind == "landing":
+                continue
         if kind == "patch":
             continue
         width = min(box.dx(), box.dy())
@@ -226,6 +238,45 @@ for fault in faults[:50]:
 if len(faults) > 50:
     print(f"clock_trunks: ... {len(faults) - 50} more")
 check("trunk rule", not faults, f"{len(faults)} faults on {len(trunks)} trunk nets")
+
+# spacing from the supply straps
+# The rule's spacing holds against every other shape, and the straps are the
+# only shapes on the trunk layers that the trunk pass did not see.
+BUCKET = 20.0
+straps = {}
+for supply in block.getNets():
+    if supply.getSigType() not in ("POWER", "GROUND"):
+        continue
+    for swire in supply.getSWires():
+        for box in swire.getWires():
+            if box.isVia() or box.getTechLayer().getRoutingLevel() not in trunk_levels:
+                continue
+            layer = box.getTechLayer()
+            reach = spacing_factor * layer.getSpacing()
+            for bx in range(int((box.xMin() - reach) / unit / BUCKET), int((box.xMax() + reach) / unit / BUCKET) + 1):
+                for by in range(int((box.yMin() - reach) / unit / BUCKET),
+                                int((box.yMax() + reach) / unit / BUCKET) + 1):
+                    straps.setdefault((layer.getName(), bx, by), []).append((supply.getName(), box))
+close = []
+for name, layer_name, (x0, y0, x1, y1) in trunk_shapes:
+    layer = tech.findLayer(layer_name)
+    needed = spacing_factor * layer.getSpacing()
+    nearest = None
+    for bx in range(int(x0 / unit / BUCKET), int(x1 / unit / BUCKET) + 1):
+        for by in range(int(y0 / unit / BUCKET), int(y1 / unit / BUCKET) + 1):
+            for supply, strap in straps.get((layer_name, bx, by), []):
+                dx = max(0, strap.xMin() - x1, x0 - strap.xMax())
+                dy = max(0, strap.yMin() - y1, y0 - strap.yMax())
+                gap = (dx * dx + dy * dy) ** 0.5
+                if gap < needed and (nearest is None or gap < nearest[0]):
+                    nearest = (gap, supply)
+    if nearest is not None:
+        close.append(f"{name}: {layer_name} at ({um(x0):.2f}, {um(y0):.2f}) lies "
+                     f"{um(nearest[0]):.3f} um from {nearest[1]}, under {um(needed):.2f} um")
+for fault in sorted(set(close))[:50]:
+    print(f"clock_trunks: {fault}")
+check("strap spacing", bool(trunk_shapes) and not close,
+      f"{len(trunk_shapes)} trunk shapes on {', '.join(trunk_layers)}, {len(close)} closer to a strap than the rule")
 
 # leaf nets: signal layers only
 high = []
