@@ -223,3 +223,19 @@ image:
 	  $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef build/views/*.lef
 
 include flow/handoff.mk
+
+# ---------------------------------------------------------------------------
+# Mutant proofs
+
+# The sequencer's SETUP compare with state[1] taken as 0 must match the RTL at
+# every output in every cycle from reset. The bad target plants state[0] taken
+# as 0 and passes only when that proof fails with a counterexample.
+MUTANT_PROOF_DIR ?= build/mut_proof
+MUTANT_PROOF = TMPDIR=/tmp python3 tests/formal/engine_ctrl_mutant.py
+
+.PHONY: mutant-proof mutant-proof-bad
+mutant-proof:
+	$(MUTANT_PROOF) --mutation setup_bit1 --expect pass --out $(MUTANT_PROOF_DIR)/setup_bit1
+
+mutant-proof-bad:
+	$(MUTANT_PROOF) --mutation setup_bit0 --expect fail --out $(MUTANT_PROOF_DIR)/setup_bit0

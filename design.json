@@ -68,6 +68,7 @@
     "files": [
       "tb/ring_agent.sv",
       "tb/stream_monitor.sv",
+      "tb/gate_monitor.sv",
       "tb/ofdr_engine_tb.sv"
     ],
     "inc": [],

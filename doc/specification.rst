@@ -722,11 +722,27 @@ With three lanes a window takes 22 passes of 4,098 cycles, 90,156 core cycles.
 One run, ``slow_core``, runs the core clock at 29.3 ns. The ring handshake must
 not depend on the clock ratio, and at this ratio an acknowledge raised before
 its answer is held shows at the ring port, which the synchronizer hides at
-85 MHz. Two mutants survive every run and are kept as known misses: the
-sequencer's ``state == SETUP`` compare with one bit stuck (it differs only when
-a counter that is always 0 there is 7, so it changes no output), and a lane
-clock gate's enable stuck at 1 (it costs power only, because every gated
-register is reloaded before it is used).
+85 MHz.
+
+The testbench also watches each lane's clock enable at the ``GATE`` pin of its
+gate cell. In the ``workload``, ``basic``, ``edge`` and ``full`` runs every
+lane must be gated from start-up or a bank hand-over until the next record is
+complete, and within each job it must be enabled for between 4,096 and 4,112
+cycles for every pass in which it has a bin. A run fails if it finds other than
+one gate cell per lane. A lane clock gate's enable stuck at 1 is caught by the
+``basic`` run in the mutant check. The gate-level runs do not check the
+enables, because the sign-off command's netlist models turn each gate cell into
+a latch and leave no cell to bind the monitor to; those runs print that the
+enables were not checked.
+
+One mutant survives every run: the sequencer's ``state == SETUP`` compare
+(``gen_setup``) with ``state[1]`` taken as 0. It differs from the RTL only in
+``FLUSH`` with the setup counter at 7, and that counter is 0 outside ``SETUP``.
+``make mutant-proof`` proves by k-induction (sby, smtbmc with z3) that a copy
+with this mutation matches ``engine_ctrl`` at every output in every cycle from
+reset. ``make mutant-proof-bad`` plants ``state[0]`` taken as 0 instead and
+passes only when that proof fails. The mutant check still lists the mutant as a
+survivor, because its own proof over the whole block did not decide it.
 
 Project scripts cover what the testbench does not: the scan shift simulation, a
 short four-state simulation in which no control output is unknown after reset,

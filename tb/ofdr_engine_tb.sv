@@ -435,6 +435,101 @@ module ofdr_engine_tb;
                                                  stream.expected.size(), timeout_us));
   endtask
 
+  // Lane clock enables. A lane is gated from the bank hand-over of one job (or start-up) until its next
+  // record completes, and in every pass in which it has no bin.
+  bit          gate_checked;
+  int          gate_job_windows;
+  int unsigned gate_idle_stretches;
+  int unsigned gate_jobs;
+  int unsigned gate_base [gate_monitor_pkg::MAX_LANES];
+
+  function automatic int bin_passes(input int lane);
+    int count;
+
+    count = 0;
+    for (int p = 0; p < PASSES; p++) begin
+      if (p * LANES + lane < BINS) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  // check the clock enables of the job since the last idle stretch, then open a new one
+  task automatic lanes_idle_begin();
+    int unsigned high;
+    int unsigned lower;
+    int unsigned upper;
+
+    // A gate-level netlist has no clock-gate cell to bind to, and lanes_final says so.
+    if (gate_monitor_pkg::cells == 0) begin
+      return;
+    end
+    gate_checked = 1'b1;
+    if (gate_job_windows > 0) begin
+      for (int j = 0; j < LANES; j++) begin
+        high = gate_monitor_pkg::high_cycles[j] - gate_base[j];
+        lower = gate_job_windows * bin_passes(j) * RECORD;
+        upper = gate_job_windows * bin_passes(j) * 4112;
+        $display("[%0t] %s: lane %0d clock enabled for %0d cycles in a job of %0d windows (%0d..%0d)", $realtime,
+                 test, j, high, gate_job_windows, lower, upper);
+        check(high >= lower && high <= upper,
+              $sformatf("lane %0d clock enabled for %0d cycles in a job of %0d windows, outside %0d..%0d", j, high,
+                        gate_job_windows, lower, upper));
+      end
+      gate_jobs++;
+      gate_job_windows = 0;
+    end
+    for (int j = 0; j < LANES; j++) begin
+      gate_monitor_pkg::idle_cycles[j] = 0;
+      gate_monitor_pkg::idle_violations[j] = 0;
+    end
+    gate_monitor_pkg::expect_idle = 1'b1;
+  endtask
+
+  // close an idle stretch before a record completes; a job of the given windows follows
+  task automatic lanes_idle_end(input int job_windows, input string what);
+    if (gate_monitor_pkg::cells == 0) begin
+      return;
+    end
+    gate_monitor_pkg::expect_idle = 1'b0;
+    for (int j = 0; j < LANES; j++) begin
+      check(gate_monitor_pkg::idle_violations[j] == 0 && gate_monitor_pkg::idle_cycles[j] > 0,
+            $sformatf("%s: lane %0d clock enabled in %0d idle cycles, gated in %0d", what, j,
+                      gate_monitor_pkg::idle_violations[j], gate_monitor_pkg::idle_cycles[j]));
+      gate_base[j] = gate_monitor_pkg::high_cycles[j];
+    end
+    $display("[%0t] %s: lanes gated over %0d idle cycles (%s)", $realtime, test, gate_monitor_pkg::idle_cycles[0],
+             what);
+    gate_idle_stretches++;
+    gate_job_windows = job_windows;
+  endtask
+
+  // every lane's gate cell seen once, and at least one idle stretch and one job checked
+  task automatic lanes_final();
+    if (gate_monitor_pkg::cells == 0 && gate_monitor_pkg::rtl_lanes == 0) begin
+      $display("[%0t] %s: lane clock enables not checked, this netlist has no clock-gate cell instance", $realtime,
+               test);
+      return;
+    end
+    check(gate_monitor_pkg::cells == LANES && gate_monitor_pkg::unplaced == 0,
+          $sformatf("%0d lane clock-gate cells seen (%0d without a lane number), expected %0d",
+                    gate_monitor_pkg::cells, gate_monitor_pkg::unplaced, LANES));
+    for (int j = 0; j < LANES; j++) begin
+      check(gate_monitor_pkg::seen[j] == 1, $sformatf("lane %0d has %0d clock-gate cells", j,
+                                                       gate_monitor_pkg::seen[j]));
+    end
+    if (gate_checked) begin
+      if (gate_monitor_pkg::expect_idle) begin
+        lanes_idle_end(0, "end of run");
+      end
+      check(gate_job_windows == 0, "lane clock enables of the last job not checked");
+      check(gate_idle_stretches > 0 && gate_jobs > 0,
+            $sformatf("lane clock enables checked in %0d idle stretches and %0d jobs", gate_idle_stretches,
+                      gate_jobs));
+    end
+  endtask
+
   // duration of one job in microseconds, with margin
   function automatic real job_us(input int job_windows);
     return job_windows * PASSES * 4112.0 * core_period * 1.5 / 1000.0 + RECORD * SMP_PERIOD / 1000.0 + 50.0;
@@ -701,18 +796,22 @@ module ofdr_engine_tb;
 
   // run every sweep of the case back to back and check every word
   task automatic run_sweeps(output realtime ended [MAX_SWEEPS]);
+    lanes_idle_begin();
     for (int s = 0; s < sweeps; s++) begin
       if (s > 0) begin
         #(real'(windows * PASSES * RECORD) * core_period * 0.95);
         wait_status((1 << ST_CAPTURE) | (1 << ST_RECORD), 8'h00, job_us(windows), "sweep buffer free");
+        lanes_idle_begin();
       end
       step($sformatf("sweep %0d", s));
       expect_sweep(s);
       queue_sweep(s);
       wait_samples();
+      lanes_idle_end(windows, $sformatf("before sweep %0d", s));
       ended[s] = $realtime;
     end
     wait_stream(job_us(windows) * 2.0, "last sweep");
+    lanes_idle_begin();
   endtask
 
   // sustained workload: back-to-back sweeps and the window figure
@@ -817,6 +916,7 @@ module ofdr_engine_tb;
     expect_reg(REG_ZOOM_START, fresh[0], "ZOOM_START after unknown commands");
 
     step("table load and read-back while disabled and idle");
+    lanes_idle_begin();
     load_tables(1'b1);
     verify_tables();
 
@@ -844,6 +944,7 @@ module ofdr_engine_tb;
     commit();
     expect_committed(garbage, "committed set during the capture");
     wait_samples();
+    lanes_idle_end(windows, "before sweep 0");
     sample_gap_percent = 0;
     wait_status((1 << ST_RECORD) | (1 << ST_CAPTURE), 1 << ST_RECORD, 20.0, "record complete");
 
@@ -867,6 +968,7 @@ module ofdr_engine_tb;
     other_settings(stale, 1'b1);
     write_settings(stale);
     wait_stream(job_us(windows), "sweep 0");
+    lanes_idle_begin();
     expect_reg(REG_JOBS, 32'h1, "one job");
 
     step("sweep 1 with the stream held back");
@@ -874,7 +976,9 @@ module ofdr_engine_tb;
     expect_sweep(1);
     queue_sweep(1);
     wait_samples();
+    lanes_idle_end(windows, "before sweep 1");
     wait_status(1 << ST_GAUGE, 1 << ST_GAUGE, job_us(windows), "bank handed to the gauge unit");
+    lanes_idle_begin();
     read_status(status_bits);
     check(status_bits[ST_RECORD] == 0 && status_bits[ST_JOB] == 0 && status_bits[ST_CAPTURE] == 0
           && (status_bits[ST_BANK0] ^ status_bits[ST_BANK1]),
@@ -1695,6 +1799,7 @@ module ofdr_engine_tb;
   task automatic finish_run();
     int unsigned total;
 
+    lanes_final();
     total = errors + ring.errors + stream.errors;
     $display("[%0t] %s: %0d checks, %0d words, %0d ring frames; failures: bench %0d, ring %0d, stream %0d", $realtime,
              test, checks, stream.received, ring.sent_frames, errors, ring.errors, stream.errors);
