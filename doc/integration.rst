@@ -3,10 +3,98 @@ Integration notes
 
 ``ofdr_engine`` is a hard block that takes resampled sweep records from the
 resampler and sends local spectra to the correlator. It is configured over the
-chip's configuration ring. Its outline is notched so that the resampler fits in the
-north-east corner. The ports, registers and protocols are given in full in the
-Interface description. These notes collect what you need to place, connect and
-time the block in the chip.
+chip's configuration ring. Its outline is notched so that the resampler fits in
+the north-east corner. The ports, registers and protocols are given in full in
+the Interface description. These notes collect what you need to place, connect,
+power and time the block in the chip.
+
+Figures marked r10 come from the routed database of run r10 and its hand-off
+views. They will change with the final run, and the views that ``make handoff``
+writes from it are the reference.
+
+Outline and pins
+----------------
+
+The outline is a 1.5:1 rectangle with its north-east corner notched out, 40% of
+the width by 35% of the height. In r10 the bounding box is 3,173.10 x
+2,115.40 um and the notch 1,269.24 x 740.39 um, so the notch's edges lie at
+x = 1,903.86 um and y = 1,375.01 um.
+
+The abstract (``ofdr_engine.lef``) gives the bounding box as its size, because
+a LEF macro has no polygon outline. Its obstructions are cut to the L shape, so
+the notch is open on every layer. Your floorplan must let the resampler
+overlap the block's bounding box in the notch, for example by placing both by
+hand with the overlap allowed.
+
+Every signal pin is 2 um long and sits on the outline. Pins on horizontal edges
+are on met2 (0.28 um wide, 0.92 um pitch), and pins on vertical edges are on
+met3 (0.30 um wide, 1.36 um pitch).
+
+======================  ================================================  =====  ========================
+edge                    pins                                              layer  position in r10 (um)
+======================  ================================================  =====  ========================
+south                   ``spec_data[31:0]``, ``spec_valid``,              met2   x 1,636.77 to 1,670.17
+                        ``spec_ready``, ``spec_last``, ``core_clk``,
+                        ``core_rst_n``
+notch, horizontal edge  ``smp_clk``, ``smp_rst_n``, ``smp_valid``,        met2   x 1,927.95 to 1,936.51
+                        ``smp_start``, ``smp_data[5:0]``
+notch, vertical edge    ``smp_data[15:6]``                                met3   y 1,398.95 to 1,411.49
+west                    ``ring_clk``, ``ring_rst_n``, ``ring_in_*``,      met3   y 426.55 to 452.69
+                        ``ring_out_*``
+west                    ``test_mode``, ``scan_en``, ``scan_in[7:0]``,     met3   y 965.11 to 988.53
+                        ``scan_out[7:0]``
+======================  ================================================  =====  ========================
+
+``core_clk`` lies between the two halves of ``spec_data``, and ``smp_clk`` is the
+first pin on the notch's horizontal edge from its inner corner.
+``scripts/check_lef.py`` checks every pin against these edges and the supply
+straps against their pitch, and ``make handoff`` runs it on the abstract that
+it writes.
+
+Keep-outs
+---------
+
+The abstract obstructs nwell, pwell, li1 and met1 to met5 over the whole
+L-shaped outline. The block routes signals on met1 to met4 and uses met5 for
+its supply straps and clock trunks, so you can route no signal over it. The
+block's core stands 20 um inside its outline, and that margin carries the
+tie-offs of the SRAM ports that face the edges. The pins reach the outline, and
+above the notch the met5 straps end 1.6 um from the notch's vertical edge, so
+keep your cells and wires at least a spacing rule away from the outline. Leave
+a routing channel outside each pin group on the pins' layer.
+
+In r10 one shape leaves the outline: a 3.2 um met5 wire of the ``ring_clk``
+trunk reaches 0.22 um past the west edge at y = 423.3 um. The abstract does not
+show it, so keep your met5 clear of that spot. The GDS of r10 has no shape in
+the notch apart from the outline's boundary marker.
+
+Power
+-----
+
+The supply pins are ``VPWR`` and ``VGND``. Both are horizontal met5 straps,
+3.2 um wide, which alternate 27.2 um apart, so each supply repeats every
+54.4 um. In r10 the ``VGND`` straps are centred at y = 48.96 + 54.4 k um and the
+``VPWR`` straps at y = 76.16 + 54.4 k um, 38 of each. They start 20.24 um inside
+the west edge. Below the notch they end 20.26 um inside the east edge, and above
+it 1.6 um short of the notch's vertical edge.
+
+The straps are laid on the chip's met5 strap pitch (``PDN_MET5_STRAPS`` in
+``flow/config.mk``, width, pitch and offset "3.2 54.4 27.2"). Place the block
+so that its straps line up with your met5 straps of the same supply, and join
+each strap at both ends. If your grid uses another pitch, the block's grid must
+be rebuilt to match it. Note that the abstract's met5 obstruction also covers
+the straps, so join them at their ends rather than from above.
+
+The block's static IR drop is analysed with the grid fed at both ends of every
+strap on the pitch, where your straps meet the block's. These feed points are
+listed in ``signoff/power_sources.toml``, which ``flow/scripts/power_sources.py``
+writes from the routed database. Each of the nine SRAMs is taken as active at
+4 mW, and the logic's power comes from the workload's activity. The
+specification's limit of 3% per rail is the block's share of the chip's drop,
+measured from those feed points. Your own drop up to the feed points adds to
+it, so it must fit in what the chip's budget leaves after the block's 3%. Run
+r09 measured 0.29% inside the block. If you feed fewer strap ends, that figure
+no longer holds.
 
 Clocks
 ------
@@ -14,38 +102,100 @@ Clocks
 The three clocks are mutually asynchronous, and the block holds all the
 synchronizers that it needs, so you need no phase relation between them.
 
-==========  ==========  ===============================  ============================
+==========  ==========  ===============================  ===================================
 clock       frequency   source                           pin
-==========  ==========  ===============================  ============================
-core_clk    85 MHz      the chip's core clock            centre of the south edge
-smp_clk     62.5 MHz    the resampler                    the notch's inner corner
-ring_clk    20 MHz      the configuration ring           west edge
-==========  ==========  ===============================  ============================
+==========  ==========  ===============================  ===================================
+core_clk    85 MHz      the chip's core clock            south edge, in the spectrum pins
+smp_clk     62.5 MHz    the resampler                    the notch's horizontal edge, at its
+                                                         inner corner
+ring_clk    20 MHz      the configuration ring           west edge, with the ring pins
+==========  ==========  ===============================  ===================================
 
 In scan shift the tester drives all three clock ports at 20 MHz.
+
+The insertion delay runs from the clock port to every register and SRAM clock
+pin, in ``func`` with the extracted parasitics of each corner. The table gives
+the earliest and latest arrival without derates, which is what you balance your
+tree against, and the spread (skew) without and with the grade's derates.
+``make handoff`` writes these reports per corner as ``clocks_<corner>.rpt``.
+
+==========  ==============  =======================  ==============  ================
+clock       corner          insertion delay (ns)     skew (ns)       skew, derated
+==========  ==============  =======================  ==============  ================
+core_clk    ss_100C_1v60    3.270 to 4.069           0.799           1.333
+core_clk    tt_025C_1v80    1.785 to 2.260           0.475           0.769
+core_clk    ff_n40C_1v95    1.190 to 1.519           0.329           0.526
+smp_clk     ss_100C_1v60    1.036 to 1.065           0.028           0.176
+smp_clk     tt_025C_1v80    0.588 to 0.604           0.016           0.099
+smp_clk     ff_n40C_1v95    0.400 to 0.412           0.012           0.069
+ring_clk    ss_100C_1v60    1.371 to 1.439           0.068           0.267
+ring_clk    tt_025C_1v80    0.762 to 0.801           0.039           0.150
+ring_clk    ff_n40C_1v95    0.514 to 0.541           0.027           0.102
+==========  ==============  =======================  ==============  ================
+
+These are run r10's figures, rising edges. The derated skew takes the earliest
+arrival with the early derate (0.95) and the latest with the late one (1.092).
+
+Port budgets
+------------
+
+Every port delay counts from the clock's mean arrival at the block's registers,
+not from the clock port. Clock the chip's registers that talk to the block so
+that they see their clock at about the block's mean insertion delay, and keep
+your part of each path inside the outside budget. The minimum port delay is 0
+in both modes. An input may change no earlier than the clock's mean arrival,
+and an output is held for no time beyond it, so any hold time on your side must
+come from your own path.
+
+=================================================  ====  ========  ============  ===========
+ports                                              dir   clock     outside (ns)  inside (ns)
+=================================================  ====  ========  ============  ===========
+``smp_valid``, ``smp_start``, ``smp_data``         in    smp_clk   6.4           9.6
+``spec_ready``                                     in    core_clk  5.9           5.864
+``spec_valid``, ``spec_last``, ``spec_data``       out   core_clk  5.9           5.864
+``ring_in_valid``, ``ring_in_data``                in    ring_clk  22.5          27.5
+``ring_out_valid``, ``ring_out_data``              out   ring_clk  22.5          27.5
+every port in ``shift``                            both  tester    22.5          27.5
+=================================================  ====  ========  ============  ===========
+
+In ``func``, ``smp_rst_n`` and ``ring_rst_n`` carry the budget of their interface,
+and ``core_rst_n`` has no port delay. Each reset is also bounded from its port by
+its own clock's period (11.764, 16.0 and 50.0 ns) with hold cut, since the reset
+synchronizer handles the release. ``scan_en`` and ``test_mode`` are held at 0, and
+``scan_in`` and ``scan_out`` are bounded by the core period only, because no
+budget applies to them outside shift.
 
 Resets
 ------
 
 Each reset is active low. It is asserted asynchronously and released through a
 two-stage synchronizer in its own domain, so you may release it at any time
-relative to the clock. A reset clears only its domain. The crossings
-recover by handshake, so the resets can come in any order and alone.
+relative to the clock. The clock must run while its reset is asserted. A reset
+of one domain alone clears its own logic and both sides of every crossing that
+it touches, and no port accepts a transfer while the logic behind it is in
+reset. The resets can come in any order and alone.
 
-============  ============================  ==============================================================
-reset         minimum length                recovery after release
-============  ============================  ==============================================================
-core_rst_n    4 core_clk periods (47.1 ns)  samples accepted within 300 ns of the later of core_rst_n and
-                                            smp_rst_n, ring accesses OK within six ring_clk cycles
-smp_rst_n     4 smp_clk periods (64 ns)     samples accepted within 300 ns of the later of the two resets
-ring_rst_n    4 ring_clk periods (200 ns)   frames that start three or more ring_clk cycles later are
-                                            handled
-============  ============================  ==============================================================
+============  ============================  ===============================================================
+reset         minimum length                effect alone and recovery after release
+============  ============================  ===============================================================
+core_rst_n    4 core_clk periods (47.1 ns)  Clears the core, the job, the gauge unit and the stream
+                                            (``spec_valid`` low). The tables keep their contents. Samples
+                                            are accepted within 300 ns of the later of ``core_rst_n`` and
+                                            ``smp_rst_n``. Ring accesses are REFUSED (or TIMEOUT) until the
+                                            ring side sees the core live, within six ``ring_clk`` cycles,
+                                            or six after the deadline of an access that was in flight.
+smp_rst_n     4 smp_clk periods (64 ns)     Samples are discarded, and a capture in progress is aborted and
+                                            counted. The rest of the engine runs on. Samples are accepted
+                                            within 300 ns of the later of the two resets.
+ring_rst_n    4 ring_clk periods (200 ns)   The node forwards nothing and drops the frame in progress. An
+                                            access already issued completes whole or not at all. Frames
+                                            whose first byte arrives at the fourth rising edge of
+                                            ``ring_clk`` after the release, or later, are handled.
+============  ============================  ===============================================================
 
-The clock must run while its reset is asserted. A sample or sweep start that
-arrives before the sample link has reopened is discarded and not counted. The
-effect of each reset alone is tabled in the Interface description, section
-Resets.
+A sample or sweep start that arrives before the sample link has reopened is
+discarded and not counted. The Interface description, section Resets, gives the
+full behaviour.
 
 Configuration ring
 ------------------
@@ -85,72 +235,113 @@ stream, however, no new job starts and later sweeps are dropped.
 Test
 ----
 
-``test_mode`` and ``scan_en`` must be tied to 0 in functional use. In test,
-``test_mode`` makes each reset synchronizer pass its reset port straight
-through, and the tester must hold the three resets inactive during shift.
-``scan_en`` selects shift and also enables the lane clock gates. There are
-eight chains on ``scan_in[7:0]`` and ``scan_out[7:0]``: chains 0 to 5 on
-``core_clk``, chain 6 on ``smp_clk`` and chain 7 on ``ring_clk``. Each scan
-port has 22.5 ns of the tester's 50 ns period outside the block.
+``test_mode`` and ``scan_en`` must be tied to 0 in functional use. The block has
+full scan in eight chains of mux-D flip-flops.
 
-Outline and pins
-----------------
+=======  ===================================  ========
+chain    ports                                clock
+=======  ===================================  ========
+0 to 5   ``scan_in[5:0]``, ``scan_out[5:0]``  core_clk
+6        ``scan_in[6]``, ``scan_out[6]``      smp_clk
+7        ``scan_in[7]``, ``scan_out[7]``      ring_clk
+=======  ===================================  ========
 
-The die is a 1.5:1 rectangle with its north-east corner notched out, 40% of
-the width by 35% of the height, and its size follows the synthesized cell area
-(about 3.20 x 2.13 mm at the planned size). The notch is part of the outline in
-the LEF. If the flow has to use a rectangular die, the LEF carries hard
-blockages over the notch instead.
-
-======================  ===============================================
-interface               edge
-======================  ===============================================
-samples                 the notch's two inner edges
-spectrum stream         south, between the range and sweep buffers
-core clock and reset    south, ``core_clk`` at the centre
-configuration ring      west, between the macro column and the north-west
-                        sweep buffer
-test                    west, beside the ring pins
-======================  ===============================================
-
-The block uses met1 to met4 for signals and met5 for its supply straps and
-clock trunks, so the chip routes no signal over it.
-
-Power
------
-
-The supply pins are ``VPWR`` and ``VGND``, as horizontal straps on met5,
-1.6 um wide, at a pitch of 27.2 um. They are laid on the chip's met5 strap
-pitch, so that the chip's straps run on across the block. If the chip uses
-another pitch, the block's grid must be rebuilt to match it.
-
-The block's static IR drop is analysed with the grid fed where the chip's met5
-straps cross the block's edges, with 4 mW for each of the nine SRAMs. Its limit
-is 3% per rail. That is the block's share, and the chip's drop up to those
-edges adds to it.
+The chain lengths are in the Specification, section Scan. The tester shifts at
+20 MHz (50 ns) on all three clock ports, with 22.5 ns of each period outside
+the block for every scan port. It holds ``test_mode`` and ``scan_en`` at 1 over
+the shift and the three resets inactive, because in ``test_mode`` each reset
+synchronizer passes its reset port straight through. ``scan_en`` also enables
+the lane clock gates, so every chain is clocked during shift.
 
 Hand-off views
 --------------
 
-The Makefile will build these views from the final routed database. None of
-them is kept in the repository.
+``make handoff`` builds the views from the final routed database into
+``build/handoff``. None of them is kept in the repository.
 
 ====================  ========================================  =======================================================
 view                  content                                   use
 ====================  ========================================  =======================================================
-GDS                   the full layout                           merged into the chip's layout for DRC and LVS
-LEF                   outline with notch, pins, obstructions    placement and routing of the chip
-Liberty, per corner   timing at ss_100C_1v60, tt_025C_1v80      chip timing with the block as one cell
-                      and ff_n40C_1v95
-netlist               gate-level Verilog, with scan             chip LVS, gate-level simulation, flat timing
+GDS                   the full layout, SRAMs included           merged into the chip's layout for DRC and LVS
+LEF                   bounding box, pins, obstructions cut to   placement and routing of the chip
+                      the notch
+Liberty, per corner   port timing at ss_100C_1v60,              chip timing with the block as one cell
+                      tt_025C_1v80 and ff_n40C_1v95
+netlist               gate-level Verilog with scan, and a       flat timing and gate-level simulation; the second
+                      second one with every cell and supply     for LVS
 SPEF, per corner      extracted parasitics                      flat timing with the netlist
-SDC, per mode         the block's constraints in func and       the block's budgets at the chip level
+SDC, per mode         the block's constraints in func and       flat timing of the block in each mode
                       shift
 grade scripts         the long-life grade and its generator     the same derates and limits in the chip's timing
 ====================  ========================================  =======================================================
 
 Each Liberty view is written in a session with only its own corner loaded, so
-that the fast view carries the fast clock-to-output. The Liberty views hold only
-the paths through the block's ports. For paths inside the block, time the
-netlist with its SPEF flat. Figures that rest on the SRAM models, which are
-typical only, are estimates.
+that the fast view carries the fast clock-to-output, and from constraints
+without driving cells, so that no arc includes a driver's delay. Before the
+manifest is written, ``make handoff`` reads every view back into OpenROAD as you
+would: the abstract on the kit's technology LEF with each Liberty view, whose
+ports must match the abstract's, and the netlist with the kit's cell and SRAM
+views, linked, with the SPEF of every corner and each mode's SDC. Any error or
+unexpected warning stops it.
+
+Derates in the timing views
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The Liberty models carry none of the grade's derates. The timing model writer
+leaves ``set_timing_derate`` out, so every arc is the corner's figure without the
+cell, net and SRAM derates. Two models of r10 at ss_100C_1v60, one written with
+the grade's derates set and one after they were removed, were identical apart
+from the library name, while the path from ``core_clk`` to ``spec_valid`` in the
+same session was 5.60 ns with the derates and 5.13 ns without.
+
+The mode SDC files do carry the grade, with its derates and transition limits
+as resolved at the slow corner. The SRAMs therefore carry the slow corner's
+derate (1.984 late, 0.90 early) in both files. To time the block flat at the
+typical or fast corner, source ``grade/long_life.tcl`` after the mode's SDC with
+``SIGNOFF_CORNER`` set to that corner (tt_025C_1v80 or ff_n40C_1v95), which sets
+the SRAMs' derate for it (0.61 early at the fast corner). The script stops with
+an error where it finds no SRAM instance, so source it only where the SRAMs are
+visible.
+
+Where you time the block by its Liberty models, derate the block's instance
+by 1.092 late and 0.95 early with ``set_timing_derate -cell_delay``. That covers
+the clock-to-output arcs, which hold the clock tree and the data path as one
+delay. The setup and hold arcs of the inputs can't take the grade as a factor,
+because each is the difference of a data and a clock delay, and a check derate
+would make a negative setup figure more optimistic. The block's sign-off times
+its side of every port path with the grade applied, against the budgets above,
+so meet the outside budgets and the inputs are covered.
+
+Estimates
+~~~~~~~~~
+
+The SRAMs have a typical-only Liberty, so every timing figure that rests on
+them is an estimate. That is the block's internal setup and hold slack on every
+path that starts or ends at an SRAM (the reads into the capture registers, and
+the address, control and write data), and with it the block's sign-off slack.
+No port path reaches an SRAM pin and none leaves one (checked on r10 with
+``report_checks`` from the inputs to the SRAM pins and from the SRAMs to the
+outputs), so the Liberty models, the port budgets and the clock insertion
+delays do not rest on the SRAM model. The 4 mW per SRAM in the IR analysis is an
+assumption of the specification.
+
+What the views leave out
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The Liberty models hold only the paths through the ports, and no power. For
+  paths inside the block, time the netlist flat with its SPEF.
+- The models are written in ``func``, so ``scan_en`` and ``test_mode`` have no arcs
+  and the shift timing of the scan ports is not in them. Time ``shift`` flat
+  with ``ofdr_engine_shift.sdc``.
+- ``VPWR`` and ``VGND`` appear in the models as plain inputs with no capacitance,
+  not as supply pins.
+- The abstract has no antenna figures, so your antenna check can't see the
+  block's pins. Check antennas on the merged GDS.
+- The SDC files time the block alone. Their port delays refer to the clock
+  arrival at a register inside the block (``-reference_pin``), which a chip SDC
+  can't name through the Liberty model, and they keep the block's own driving
+  cells and output loads. Take the budgets from the table above for your own
+  constraints. Each was resolved on the slow corner's tree.
+- ``ofdr_engine.v`` leaves out fill, tap and decap cells, and keeps the antenna
+  diodes, whose pins the SPEF loads. ``ofdr_engine.pwr.v`` has every cell.
+- The block's LVS (run r09) treated the SRAMs as black boxes.

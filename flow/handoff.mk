@@ -1,7 +1,8 @@
 # Four-state simulation, hand-off views and the full sign-off run
 
 .PHONY: four-state four-state-final four-state-bad handoff handoff-gds handoff-design handoff-corners \
-  handoff-sdc signoff
+  handoff-sdc handoff-grade handoff-manifest handoff-clocks handoff-readback handoff-readback-bad handoff-lef handoff-lef-bad \
+  signoff
 
 # four-state simulation of the synthesized and the final netlist
 four-state:
@@ -44,14 +45,36 @@ HANDOFF_VIEWS = ofdr_engine.gds ofdr_engine.lef ofdr_engine.v ofdr_engine.pwr.v 
 handoff:
 	@test -s $(FINAL_ODB) || { echo "handoff: no database at $(FINAL_ODB)"; exit 1; }
 	rm -rf $(HANDOFF_DIR)
-	$(MAKE) --no-print-directory handoff-gds handoff-design handoff-corners handoff-sdc
-	@# list the views and the database they came from
+	$(MAKE) --no-print-directory handoff-gds handoff-design handoff-corners handoff-sdc handoff-grade
+	@for view in $(HANDOFF_VIEWS) $(HANDOFF_GRADE); do \
+	  test -s $(HANDOFF_DIR)/$$view || { echo "handoff: $$view is missing or empty"; exit 1; }; \
+	done
+	$(MAKE) --no-print-directory handoff-lef handoff-lef-bad handoff-readback handoff-readback-bad handoff-clocks
+	$(MAKE) --no-print-directory handoff-manifest
+
+# list the views, the database they came from and how to time with them
+handoff-manifest:
 	@{ echo "hand-off views of ofdr_engine from $(FINAL_ODB)"; \
-	  echo "Timing rests on the SRAMs' typical-only Liberty, derated by the long-life grade, so it is an estimate."; \
-	  for view in $(HANDOFF_VIEWS); do \
-	    test -s $(HANDOFF_DIR)/$$view || { echo "handoff: $$view was not written"; exit 1; }; \
+	  echo; \
+	  for view in $(HANDOFF_VIEWS) $(HANDOFF_GRADE); do \
 	    printf '%-34s %12s bytes\n' $$view $$(stat -c %s $(HANDOFF_DIR)/$$view); \
-	  done; } | tee $(HANDOFF_DIR)/manifest.txt
+	  done; \
+	  echo; \
+	  echo "The abstract passed scripts/check_lef.py (logs/check_lef.log), and every view read back into"; \
+	  echo "OpenROAD (logs/readback_*.log). Clock insertion delay and skew per corner are in clocks_<corner>.rpt."; \
+	  echo; \
+	  echo "Derates: the Liberty models hold none of the long-life grade's derates. write_timing_model leaves"; \
+	  echo "set_timing_derate out, so every arc is the corner's figure without the cell, net and SRAM derates."; \
+	  echo "Where you time with the models, derate the block's instance by 1.092 late and 0.95 early"; \
+	  echo "(set_timing_derate -cell_delay) and meet the port budgets, which the block signs off with the grade."; \
+	  echo "The mode SDC files hold the grade as resolved at the slow corner, SRAM derates included. For flat"; \
+	  echo "timing at another corner, source grade/long_life.tcl after the SDC with SIGNOFF_CORNER set to it."; \
+	  echo; \
+	  echo "grade/long_life.tcl is the generated grade that the SDC sources. grade/make_grade.py is its generator,"; \
+	  echo "which reads the kit's Liberty and the SRAM list in the block's design.json."; \
+	  echo; \
+	  echo "Timing that rests on the SRAMs' typical-only Liberty is an estimate."; \
+	} | tee $(HANDOFF_DIR)/manifest.txt
 
 handoff-gds:
 	@test -s $(FINAL_GDS) || { echo "handoff: no GDS at $(FINAL_GDS)"; exit 1; }
@@ -80,6 +103,80 @@ handoff-sdc: handoff-corner-ss_100C_1v60
 	    HANDOFF_SDC_OUT=$(HANDOFF_DIR)/ofdr_engine_$$mode.sdc \
 	    $(HANDOFF_OPENROAD) flow/scripts/handoff_sdc.tcl 2>&1 | tee $(HANDOFF_DIR)/logs/sdc_$$mode.log; \
 	done
+
+# grade scripts, as the chip reuses them
+HANDOFF_GRADE = $(addprefix grade/,$(notdir $(wildcard flow/grade/*.tcl flow/grade/*.py)))
+
+handoff-grade:
+	@mkdir -p $(HANDOFF_DIR)/grade
+	cp $(addprefix flow/grade/,$(notdir $(HANDOFF_GRADE))) $(HANDOFF_DIR)/grade/
+
+# pins on their edges and supply straps on the chip's pitch
+handoff-lef:
+	$(PYTHON) scripts/check_lef.py $(HANDOFF_DIR)/ofdr_engine.lef | tee $(HANDOFF_DIR)/logs/check_lef.log
+
+# the check must fail on an abstract with a pin moved and a strap off the pitch
+HANDOFF_BAD_DIR ?= $(HANDOFF_DIR)_bad
+
+handoff-lef-bad:
+	@test -s $(HANDOFF_DIR)/ofdr_engine.lef || { echo "handoff-lef-bad: no abstract at $(HANDOFF_DIR)"; exit 1; }
+	@rm -rf $(HANDOFF_BAD_DIR)/lef
+	$(PYTHON) scripts/check_lef.py --plant $(HANDOFF_BAD_DIR)/lef/ofdr_engine.lef $(HANDOFF_DIR)/ofdr_engine.lef
+	@! $(PYTHON) scripts/check_lef.py $(HANDOFF_BAD_DIR)/lef/ofdr_engine.lef > $(HANDOFF_BAD_DIR)/lef/check_lef.log
+	@cat $(HANDOFF_BAD_DIR)/lef/check_lef.log
+	@grep -q '^check_lef: FAIL pin spec_valid is on west, planned south' $(HANDOFF_BAD_DIR)/lef/check_lef.log && \
+	  grep -q '^check_lef: FAIL straps at .* apart, not ' $(HANDOFF_BAD_DIR)/lef/check_lef.log || \
+	  { echo "LEF check missed a planted fault"; exit 1; }
+	@echo "LEF check failed the abstract with a moved pin and an off-pitch strap, as it must"
+
+# Read the views back as the chip does: the block as a macro on the kit's
+# technology, and the netlist with its parasitics and each mode's constraints.
+# Any warning fails the step, because OpenROAD reports a port, net or object
+# that it can't match only as a warning.
+HANDOFF_KIT_SRAMS = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+HANDOFF_SRAMS = sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
+HANDOFF_READBACK_ENV = HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_CORNERS="$(HANDOFF_CORNERS)" \
+  HANDOFF_SRAM_LEFS="$(foreach macro,$(HANDOFF_SRAMS),$(HANDOFF_KIT_SRAMS)/lef/$(macro).lef)" \
+  HANDOFF_SRAM_LIBS="$(foreach macro,$(HANDOFF_SRAMS),$(HANDOFF_KIT_SRAMS)/lib/$(macro)_TT_1p8V_25C.lib)"
+
+handoff-readback:
+	@mkdir -p $(HANDOFF_DIR)/logs
+	$(HANDOFF_READBACK_ENV) $(HANDOFF_OPENROAD) flow/scripts/handoff_readback_macro.tcl 2>&1 | \
+	  tee $(HANDOFF_DIR)/logs/readback_macro.log
+	@for mode in $(HANDOFF_MODES); do \
+	  echo "handoff: read-back of the netlist in $$mode"; \
+	  $(HANDOFF_READBACK_ENV) HANDOFF_MODE=$$mode $(HANDOFF_OPENROAD) flow/scripts/handoff_readback_netlist.tcl 2>&1 | \
+	    tee $(HANDOFF_DIR)/logs/readback_$$mode.log; \
+	done
+	@# Two warnings are let through. The kit's cell LEF holds an obsolete
+	@# NOWIREEXTENSIONATPIN statement, which the reader ignores, and the SRAMs'
+	@# typical view, read once for each corner, repeats its library's name.
+	@! grep -E '^\[(WARNING|ERROR)|^Error' $(HANDOFF_DIR)/logs/readback_*.log | \
+	  grep -v -e 'LEFPARS-2008' -e 'STA-1140.*library sky130_sram_[0-9a-z_]*_TT_1p8V_25C_lib already exists' || \
+	  { echo "handoff: the read-back reported the lines above"; exit 1; }
+	@echo "handoff: every view read back cleanly"
+
+# the read-back must fail on a model that lost a port
+handoff-readback-bad:
+	@test -s $(HANDOFF_DIR)/ofdr_engine.lef || { echo "handoff-readback-bad: no views at $(HANDOFF_DIR)"; exit 1; }
+	@rm -rf $(HANDOFF_BAD_DIR)/readback && mkdir -p $(HANDOFF_BAD_DIR)/readback
+	cp $(HANDOFF_DIR)/ofdr_engine.lef $(HANDOFF_DIR)/ofdr_engine_*.lib $(HANDOFF_BAD_DIR)/readback/
+	sed -i 's/pin("spec_last")/pin("spec_lost")/' $(HANDOFF_BAD_DIR)/readback/ofdr_engine_tt_025C_1v80.lib
+	@! $(HANDOFF_READBACK_ENV) HANDOFF_DIR=$(HANDOFF_BAD_DIR)/readback $(HANDOFF_OPENROAD) \
+	  flow/scripts/handoff_readback_macro.tcl > $(HANDOFF_BAD_DIR)/readback/readback.log 2>&1
+	@grep -v '^\[INFO' $(HANDOFF_BAD_DIR)/readback/readback.log
+	@grep -q 'ofdr_engine_tt_025C_1v80.lib: port spec_last of the abstract is missing' \
+	  $(HANDOFF_BAD_DIR)/readback/readback.log || { echo "read-back missed the lost port"; exit 1; }
+	@echo "read-back failed the model without spec_last, as it must"
+
+# clock insertion delay and skew, one session for each corner
+handoff-clocks: $(addprefix handoff-clocks-,$(HANDOFF_CORNERS))
+
+.PHONY: $(addprefix handoff-clocks-,$(HANDOFF_CORNERS))
+$(addprefix handoff-clocks-,$(HANDOFF_CORNERS)): handoff-clocks-%:
+	@test -s $(HANDOFF_DIR)/ofdr_engine_$*.spef || { echo "handoff: no parasitics for $* in $(HANDOFF_DIR)"; exit 1; }
+	$(HANDOFF_ENV) HANDOFF_CORNER=$* $(HANDOFF_OPENROAD) flow/scripts/handoff_clocks.tcl 2>&1 | \
+	  tee $(HANDOFF_DIR)/clocks_$*.rpt
 
 # the whole flow, the sign-off command, the project's own checks and the views
 signoff:

@@ -60,12 +60,13 @@ with open(lef, "w") as file:
     file.write(text)
 print(f"handoff: {count} layer obstructions cut to the outline of {len(outline)} corners ({len(pieces)} rectangles)")
 
-# collect fill, tap, decap and diode masters
+# Collect fill, tap and decap masters. Antenna diodes stay in the netlist,
+# because the SPEF loads their pins and flat timing can't link it without them.
 physical = []
 for lib in design.getDb().getLibs():
     for master in lib.getMasters():
         signals = [term for term in master.getMTerms() if term.getSigType() not in ("POWER", "GROUND")]
-        if not signals or master.getType() in ("CORE_SPACER", "CORE_WELLTAP", "CORE_ANTENNACELL"):
+        if not signals or master.getType() in ("CORE_SPACER", "CORE_WELLTAP"):
             physical.append(master.getName())
 
 # logical netlist, and every cell with its supplies for LVS

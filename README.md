@@ -106,6 +106,14 @@ writes the hand-off views to `build/handoff`. The IR feed points in
 `signoff/power_sources.toml` are written by `flow/scripts/power_sources.py`
 from a routed database.
 
+To build the hand-off views alone, run `make handoff` once the final database
+exists (`FINAL_ODB=` names another routed database). It writes the GDS, the
+LEF, both netlists, Liberty and SPEF for each corner, SDC for each mode and the
+grade scripts to `build/handoff` with a manifest. It then checks the abstract's
+pins and supply straps (`scripts/check_lef.py`), reads every view back into
+OpenROAD, and reports the clock insertion delay and skew at each corner. The
+views are build outputs and are not committed.
+
 Tools the project needs, all used where they are installed: the `signoff`
 command (the project's sign-off; only SIGNOFF PASS is signed off),
 OpenROAD-flow-scripts with OpenROAD and Yosys (with read_slang), Verilator,
