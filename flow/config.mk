@@ -93,7 +93,10 @@ export SKIP_ANTENNA_REPAIR = 1
 # Go on past a few overflows, which the detailed router can clear.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 export PRE_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/flow/hooks/detail_route.tcl
-export POST_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/flow/hooks/detail_route_release.tcl
+export POST_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/flow/hooks/detail_route_post.tcl
+# detail_route_post.tcl repairs antennas in a loop of its own, which stops
+# with an error where the flow's would go on
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 # stage: eco
 # repair slew, capacitance and hold on the extracted routed database
 export PRE_FILLCELL_TCL = $(PROJECT_DIR)/flow/hooks/eco.tcl

@@ -23,10 +23,12 @@ $(RESULTS_DIR)/4_1_cts.odb: $(STAGE_DIR)/cts.mk $(PRE_CTS_TCL) $(POST_CTS_TCL)
 $(RESULTS_DIR)/5_1_grt.odb: $(STAGE_DIR)/route.mk $(PRE_GLOBAL_ROUTE_TCL) $(POST_GLOBAL_ROUTE_TCL) $(PROJECT_DIR)/flow/hooks/signal_guides.tcl
 
 $(RESULTS_DIR)/5_2_route.odb: $(PRE_DETAIL_ROUTE_TCL) $(POST_DETAIL_ROUTE_TCL) \
+  $(PROJECT_DIR)/flow/hooks/antenna_repair.tcl $(PROJECT_DIR)/flow/hooks/detail_route_release.tcl \
   $(PROJECT_DIR)/flow/hooks/trunk_route.tcl $(PROJECT_DIR)/flow/hooks/trunk_shapes.py \
   $(PROJECT_DIR)/flow/hooks/trunk_hold.tcl
 
 $(RESULTS_DIR)/5_3_fillcell.odb: $(STAGE_DIR)/eco.mk $(PRE_FILLCELL_TCL) $(PROJECT_DIR)/flow/hooks/eco_extract.tcl \
+  $(PROJECT_DIR)/flow/hooks/antenna_repair.tcl $(PROJECT_DIR)/flow/hooks/detail_route_release.tcl \
   $(PROJECT_DIR)/flow/hooks/trunk_hold.tcl
 
 $(LOG_DIR)/6_report.log: $(STAGE_DIR)/final.mk $(PRE_FINAL_REPORT_TCL)

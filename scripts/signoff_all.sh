@@ -45,7 +45,7 @@ flow_passed=0
 # sign-off command
 if [ "$flow_passed" -eq 1 ]; then
   echo "=== make signoff: signoff run"
-  signoff run signoff/ofdr_engine.toml -j 8 --out build/signoff/ofdr_engine 2>&1 | tee "$logs/signoff.log"
+  signoff run signoff/ofdr_engine.toml -j 8 --record --out build/signoff/ofdr_engine 2>&1 | tee "$logs/signoff.log"
   verdict=$(grep -o 'SIGNOFF [A-Z]*' "$logs/signoff.log" | tail -1)
   case $verdict in
     "SIGNOFF PASS") record signoff PASS ;;
@@ -59,7 +59,7 @@ fi
 # project checks and hand-off views
 export SCAN_STAGE=6_final
 for target in four-state four-state-final four-state-bad scan-sim scan-sim-bad clock-trunks clock-trunks-bad \
-  clock-slew clock-slew-bad utilization utilization-bad handoff; do
+  clock-slew clock-slew-bad utilization utilization-bad mutant-proof mutant-proof-bad handoff; do
   if [ "$flow_passed" -eq 1 ]; then
     make_step "$target" NUM_CORES="$cores"
   else

@@ -39,10 +39,31 @@ foreach net [$block getNets] {
 }
 puts "detail_route: guide stacks at $stacks trunk pins"
 write_db $grt_odb
-exec env TRUNK_ODB=$grt_odb TRUNK_ODB_OUT=$trunk_odb TRUNK_DEF=$trunk_def \
+set diodes_file $::env(RESULTS_DIR)/5_2_trunks.diodes
+exec env TRUNK_ODB=$grt_odb TRUNK_ODB_OUT=$trunk_odb TRUNK_DEF=$trunk_def TRUNK_DIODES=$diodes_file \
   TRUNK_DRC=$::env(REPORTS_DIR)/5_2_trunks_drc.rpt \
   openroad -no_init -no_splash -exit -threads $::env(NUM_CORES) $hooks/trunk_route.tcl >@ stdout 2>@ stderr
 exec openroad -no_init -no_splash -exit -threads 1 -python $hooks/trunk_shapes.py $trunk_odb $trunk_def $shapes_file \
   >@ stdout 2>@ stderr
+
+# place the trunk pass's diodes on their trunk nets
+set db [ord::get_db]
+set handle [open $diodes_file]
+set diodes 0
+while {[gets $handle line] >= 0} {
+  lassign $line name master x y orient pin net_name
+  set inst [odb::dbInst_create $block [$db findMaster $master] $name]
+  $inst setOrient $orient
+  $inst setLocation $x $y
+  $inst setPlacementStatus FIRM
+  [$inst findITerm $pin] connect [$block findNet $net_name]
+  incr diodes
+}
+close $handle
+global_connect
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
+check_placement -verbose
+puts "detail_route: $diodes diodes of the trunk pass placed"
 
 source $hooks/trunk_hold.tcl

@@ -98,9 +98,10 @@ if {[info exists ::env(OR_SEED)]} {
 detailed_route {*}$arguments
 
 # diodes where the new routes break the antenna rule
-if {[check_antennas]} {
-  repair_antennas -iterations 3 -ratio_margin 30 -diode_only
-  detailed_route {*}$arguments
-}
+set route_arguments $arguments
+source $hooks/antenna_repair.tcl
 source $hooks/detail_route_release.tcl
+if {[check_antennas]} {
+  error "eco: antenna violations on the trunks"
+}
 global_connect

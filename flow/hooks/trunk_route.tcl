@@ -39,6 +39,20 @@ foreach net [$block getNets] {
 }
 puts "trunk_route: $trunks trunk nets on $trunk_layers, $held nets held"
 
+# Keep the top trunk layer off a band along the die's edges. In run 10 the
+# ring_clk trunk rose to met5 over its west-edge pin, and the via's met5 pad
+# stood 0.22 um past the edge, outside the abstract.
+set top [$tech findRoutingLayer [lindex $levels end]]
+set band [expr {round(3.5 * [$block getDbUnitsPerMicron])}]
+set points [[$block getDieAreaPolygon] getPoints]
+for {set index 1} {$index < [$points size]} {incr index} {
+  set from [$points get [expr {$index - 1}]]
+  set to [$points get $index]
+  odb::dbObstruction_create $block $top \
+    [expr {min([$from getX], [$to getX]) - $band}] [expr {min([$from getY], [$to getY]) - $band}] \
+    [expr {max([$from getX], [$to getX]) + $band}] [expr {max([$from getY], [$to getY]) + $band}]
+}
+
 # route the trunks
 set_routing_layers -signal $trunk_layers
 set arguments [list -output_drc $::env(TRUNK_DRC) -verbose 1]
@@ -46,5 +60,47 @@ if {[info exists ::env(OR_SEED)]} {
   lappend arguments -or_seed $::env(OR_SEED)
 }
 detailed_route {*}$arguments
+
+# Repair the trunks' antennas here, since the main pass's repair never sees
+# them (run 9 left six trunk nets over the met4 side-area ratio). The diodes
+# are listed for the main session, which places the same cells.
+set cells {}
+foreach inst [$block getInsts] {
+  dict set cells [$inst getName] 1
+}
+if {[check_antennas]} {
+  # Keep the diodes 1.0 um clear of the met4 straps, as the trunk pins are:
+  # in a first trial two diodes beside a strap broke met4 spacing.
+  set clearance [expr {round(1.0 * [$block getDbUnitsPerMicron])}]
+  set bottom [$tech findRoutingLayer [lindex $levels 0]]
+  foreach supply {VPWR VGND} {
+    foreach swire [[$block findNet $supply] getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia] || [[$box getTechLayer] getName] ne [$bottom getName]} continue
+        odb::dbBlockage_create $block [expr {[$box xMin] - $clearance}] [$box yMin] \
+          [expr {[$box xMax] + $clearance}] [$box yMax]
+      }
+    }
+  }
+  repair_antennas -iterations 3 -ratio_margin 30 -diode_only
+  detailed_route {*}$arguments
+  if {[check_antennas]} {
+    error "trunk_route: antenna violations remain on the trunks"
+  }
+}
+
+# list the new cells with their trunk pins
+set handle [open $::env(TRUNK_DIODES) w]
+foreach inst [$block getInsts] {
+  if {[dict exists $cells [$inst getName]]} continue
+  lassign [$inst getLocation] x y
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
+      puts $handle [list [$inst getName] [[$inst getMaster] getName] $x $y [$inst getOrient] \
+        [[$iterm getMTerm] getName] [[$iterm getNet] getName]]
+    }
+  }
+}
+close $handle
 write_db $::env(TRUNK_ODB_OUT)
 write_def $::env(TRUNK_DEF)
