@@ -16,18 +16,17 @@ record() {
   echo "=== make signoff: $1 $2"
 }
 
+# Read make's rule database once: a dry run of a step would stop on a clean
+# tree, where the floorplan plan's recursive make needs a synthesis result.
+rules=$($make_command --no-print-directory -pRrq : 2>/dev/null || true)
+
 # run a make target of the project, failing clearly where it is missing
 make_step() {
   local target=$1
   shift
   echo "=== make signoff: $target"
-  if ! $make_command --no-print-directory -n "$target" >/dev/null 2>"$logs/$target.check"; then
-    if grep -q "No rule to make target '$target'" "$logs/$target.check"; then
-      record "$target" "FAIL (no make target '$target')"
-    else
-      cat "$logs/$target.check"
-      record "$target" "FAIL (make -n $target failed)"
-    fi
+  if ! grep -q "^$target:" <<< "$rules"; then
+    record "$target" "FAIL (no make target '$target')"
     return
   fi
   if $make_command --no-print-directory "$target" "$@" 2>&1 | tee "$logs/$target.log"; then
