@@ -394,22 +394,16 @@ dict for {net trunk} [clock_tree_nets] {
 # nearest clear site. Run 9 searched the own row alone, 30 sites each way,
 # and left three clkbuf_16 cells beside the straps where fixed cells filled
 # the row's few clear sites.
-set max_rows 12
-set max_sites 120
-set held {}
-set stuck {}
-dict for {inst boxes} $trunk_pins {
-  if {[[$inst getMaster] isBlock] || [strap_clear $straps $boxes 0]} continue
-  set box [$inst getBBox]
+proc clear_site {straps rows blocked site row_height box boxes} {
   set best ""
   set best_cost 0
-  for {set row 0} {$row <= $max_rows} {incr row} {
+  for {set row 0} {$row <= 12} {incr row} {
     set dy [expr {$row * $row_height}]
     if {$best ne "" && $dy >= $best_cost} break
     foreach shift [lsort -unique [list $dy [expr {-$dy}]]] {
       set y [expr {[$box yMin] + $shift}]
       if {![dict exists $rows $y]} continue
-      for {set index 0} {$index <= 2 * $max_sites} {incr index} {
+      for {set index 0} {$index <= 240} {incr index} {
         set step [expr {$index % 2 ? -(($index + 1) / 2) : $index / 2}]
         set offset [expr {$step * $site}]
         set cost [expr {abs($offset) + $dy}]
@@ -423,21 +417,33 @@ dict for {inst boxes} $trunk_pins {
       }
     }
   }
+  return $best
+}
+proc move_to_site {inst box best row_orients} {
+  lassign $best offset shift
+  lassign [$inst getLocation] x y
+  $inst setOrient [dict get $row_orients [expr {[$box yMin] + $shift}]]
+  $inst setLocation [expr {$x + $offset}] [expr {$y + $shift}]
+  $inst setPlacementStatus FIRM
+}
+
+set held {}
+set stuck {}
+dict for {inst boxes} $trunk_pins {
+  if {[[$inst getMaster] isBlock] || [strap_clear $straps $boxes 0]} continue
+  set box [$inst getBBox]
+  set best [clear_site $straps $rows $blocked $site $row_height $box $boxes]
   if {$best eq ""} {
     lappend stuck [$inst getName]
     continue
   }
+  move_to_site $inst $box $best $row_orients
   lassign $best offset shift
-  lassign [$inst getLocation] x y
-  set y_row [expr {[$box yMin] + $shift}]
-  $inst setOrient [dict get $row_orients $y_row]
-  $inst setLocation [expr {$x + $offset}] [expr {$y + $shift}]
-  $inst setPlacementStatus FIRM
-  dict lappend blocked $y_row [list [expr {[$box xMin] + $offset}] [expr {[$box xMax] + $offset}]]
+  dict lappend blocked [expr {[$box yMin] + $shift}] [list [expr {[$box xMin] + $offset}] [expr {[$box xMax] + $offset}]]
   lappend held $inst
 }
 if {[llength $stuck]} {
-  error "cts: no site clear of the $bottom_trunk_layer straps within $max_rows rows for $stuck"
+  error "cts: no site clear of the $bottom_trunk_layer straps within 12 rows for $stuck"
 }
 detailed_placement
 
@@ -450,8 +456,48 @@ dict for {inst boxes} $trunk_pins {
   }
 }
 check_placement -verbose
-estimate_parasitics -placement
 puts "cts: [llength $held] cells with trunk pins moved clear of the $bottom_trunk_layer straps"
+
+# Give every trunk sink an antenna diode on the nearest clear site left of
+# it. The trunks are routed in a pass of their own, and in a trial of run 11
+# diodes added after that pass were joined through met5, which left the met4
+# piece at two leaf buffers over the side-area ratio. Placed now, each diode
+# is routed with its trunk from global routing on.
+set blocked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] ni {FIXED FIRM LOCKED}} continue
+  set box [$inst getBBox]
+  dict lappend blocked [$box yMin] [list [$box xMin] [$box xMax]]
+}
+set diode_master [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2]
+set diode_width [$diode_master getWidth]
+set diodes {}
+dict for {net trunk} [clock_tree_nets] {
+  if {!$trunk} continue
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || [[$inst getMaster] isBlock]} continue
+    set diode [odb::dbInst_create $block $diode_master trunk_diode_[llength $diodes]]
+    lassign [$inst getLocation] x y
+    $diode setOrient [$inst getOrient]
+    $diode setLocation [expr {$x - $diode_width}] $y
+    set box [$diode getBBox]
+    set best [clear_site $straps $rows $blocked $site $row_height $box [list $box]]
+    if {$best eq ""} {
+      error "cts: no site clear of the $bottom_trunk_layer straps for the diode of [$inst getName]"
+    }
+    move_to_site $diode $box $best $row_orients
+    [$diode findITerm DIODE] connect $net
+    set box [$diode getBBox]
+    dict lappend blocked [$box yMin] [list [$box xMin] [$box xMax]]
+    lappend diodes $diode
+  }
+}
+global_connect
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+puts "cts: [llength $diodes] antenna diodes beside the trunk sinks"
 
 # Long-life trunk rule: every trunk net gets the widened rule and the trunk
 # layers, and every leaf net keeps the default rule on the signal layers.
