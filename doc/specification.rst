@@ -586,14 +586,28 @@ met4 (upright) and met5 (across). The detailed router takes one layer range
 for all nets, so the trunks are routed first in a pass of their own on met4
 and met5 and then held as obstructions while the other nets are routed.
 A trunk reaches its pins by via stacks only, so every cell with a trunk pin
-is placed with that pin 1.0 um clear of the met4 straps and held there.
+is placed with that pin 1.0 um clear of the met4 straps and held there. The
+nearest clear site is searched over 12 rows and 120 sites each way. Buffers
+that the long-wire repair puts on a trunk are swapped for clock buffers,
+because the pins of a buf_16 span 9.95 um and the straps leave 9.97 um clear.
+
+No repair after the trunk pass reaches the trunks, and a trunk's long met4
+and met5 runs end at small clock-buffer gates. Every trunk sink therefore gets
+an antenna diode (sky130_fd_sc_hd__diode_2) on the nearest clear site to its
+left before global routing, so that the diode is routed with its trunk. The
+trunk pass repairs any antenna fault left, with diodes kept clear of the
+straps, and keeps met5 off a 3.5 um band along the die's edges, so that no via
+pad stands outside the outline. After the main pass, antennas are repaired
+with a 30% margin for at most three rounds, and a fault left on any net stops
+the flow.
 
 After detailed routing, a repair stage extracts both corners and repairs
 slew, capacitance and hold against the extraction, with unchanged cells
 locked and the trunks held as in the main pass.
 
 Two project scripts check the result on the final layout. One lists every trunk
-net with its layers and width and fails on any net outside the rule. The other
+net with its layers and width and fails on any net outside the rule or any
+trunk shape closer to a supply strap than the rule's spacing. The other
 reads the slew at each pin of the clock tree (buffers, gates and clock pins) at
 each corner and mode and fails where one is above 0.5 ns.
 

@@ -117,8 +117,9 @@ views are build outputs and are not committed.
 Tools the project needs, all used where they are installed: the `signoff`
 command (the project's sign-off; only SIGNOFF PASS is signed off),
 OpenROAD-flow-scripts with OpenROAD and Yosys (with read_slang), Verilator,
-Icarus Verilog, KLayout with its Python module, Python 3 with numpy and pytest,
-and the sky130A kit with sky130_fd_sc_hd and sky130_sram_macros.
+Icarus Verilog, SymbiYosys with z3 (the mutant proof), KLayout with its Python
+module, Python 3 with numpy and pytest, and the sky130A kit with
+sky130_fd_sc_hd and sky130_sram_macros.
 
 | folder | contents |
 |---|---|
@@ -126,6 +127,7 @@ and the sky130A kit with sky130_fd_sc_hd and sky130_sram_macros.
 | tb/ | top-level testbench, ring and stream agents, SRAM simulation models |
 | model/ | bit-exact reference model, its tests, the case generator |
 | tests/cases/ | generated test vectors and the floorplan check's bad case |
+| tests/formal/ | equivalence proof of a surviving mutant |
 | flow/ | ORFS settings, stage hooks, floorplan generator, grade, constraints |
 | scripts/ | CI steps and the project's own checks |
 | signoff/ | sign-off configuration, locked limits, pending items |
