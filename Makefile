@@ -233,6 +233,24 @@ include flow/handoff.mk
 MUTANT_PROOF_DIR ?= build/mut_proof
 MUTANT_PROOF = TMPDIR=/tmp python3 tests/formal/engine_ctrl_mutant.py
 
+# lane clock gating: the bench with the clock-gate monitor bound
+.PHONY: lane-gating lane-gating-bad
+lane-gating:
+	scripts/lane_gating_sim.sh
+
+# the check must fail on a copy of the RTL whose lane clock enable is stuck at 1
+lane-gating-bad:
+	@rm -rf build/lane_gating_bad && mkdir -p build/lane_gating_bad
+	cp -r rtl build/lane_gating_bad/rtl
+	sed -i 's/\.enable      (enable),/.enable      (1'"'"'b1),/' build/lane_gating_bad/rtl/lane.sv
+	@! cmp -s rtl/lane.sv build/lane_gating_bad/rtl/lane.sv || { echo "lane-gating-bad: the enable was not planted"; exit 1; }
+	@! LANE_GATING_DIR=build/lane_gating_bad LANE_GATING_RTL=build/lane_gating_bad/rtl scripts/lane_gating_sim.sh \
+	  > build/lane_gating_bad/check.log 2>&1
+	@cat build/lane_gating_bad/check.log
+	@grep -q 'FAIL lane [0-9] clock enable is 1 while the lane is idle' build/lane_gating_bad/check.log || \
+	  { echo "lane-gating-bad: the stuck enable was not reported"; exit 1; }
+	@echo "lane gating check failed the lane with its clock enable stuck at 1"
+
 .PHONY: mutant-proof mutant-proof-bad
 mutant-proof:
 	$(MUTANT_PROOF) --mutation setup_bit1 --expect pass --out $(MUTANT_PROOF_DIR)/setup_bit1

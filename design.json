@@ -68,7 +68,7 @@
     "files": [
       "tb/ring_agent.sv",
       "tb/stream_monitor.sv",
-      "tb/gate_monitor.sv",
+      "tb/gate_monitor_pkg.sv",
       "tb/ofdr_engine_tb.sv"
     ],
     "inc": [],

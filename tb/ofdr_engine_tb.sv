@@ -461,7 +461,7 @@ module ofdr_engine_tb;
     int unsigned lower;
     int unsigned upper;
 
-    // A gate-level netlist has no clock-gate cell to bind to, and lanes_final says so.
+    // Without the monitor (tb/gate_monitor.sv) there is nothing to check, and lanes_final says so.
     if (gate_monitor_pkg::cells == 0) begin
       return;
     end
@@ -508,7 +508,7 @@ module ofdr_engine_tb;
   // every lane's gate cell seen once, and at least one idle stretch and one job checked
   task automatic lanes_final();
     if (gate_monitor_pkg::cells == 0 && gate_monitor_pkg::rtl_lanes == 0) begin
-      $display("[%0t] %s: lane clock enables not checked, this netlist has no clock-gate cell instance", $realtime,
+      $display("[%0t] %s: lane clock enables not checked, no clock-gate monitor is bound in this build", $realtime,
                test);
       return;
     end

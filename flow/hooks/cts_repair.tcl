@@ -211,6 +211,9 @@ global_connect
 # and leaves every trunk net feeding tree stages only.
 set nets [clock_tree_nets]
 set moved 0
+set own 0
+set leaf_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_8]
+set leaf_reach [expr {round(100 * $dbu)}]
 dict for {net trunk} $nets {
   if {!$trunk} continue
   set buffers {}
@@ -244,12 +247,28 @@ dict for {net trunk} $nets {
     if {$best eq ""} {
       error "cts: [$net getName] feeds tree stages and a register, but no leaf buffer"
     }
+
+    # Give a register far from every leaf of its trunk a leaf buffer of its
+    # own. A clean run hung one on a leaf 484 um away, and that leaf net's
+    # slew reached 161 ps at the typical corner, over the 150 ps limit.
+    if {$best > $leaf_reach} {
+      set name clkbuf_leaf_reg_$own
+      set buffer [odb::dbInst_create $block $leaf_master $name]
+      set target [odb::dbNet_create $block clknet_leaf_reg_$own]
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $target
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      lappend buffers $buffer $target
+      incr own
+    }
     $sink disconnect
     $sink connect $target
     incr moved
   }
 }
-puts "cts: $moved registers moved from trunk nets to leaf buffers"
+global_connect
+puts "cts: $moved registers moved from trunk nets to leaf buffers, $own leaf buffers added for them"
 
 # The global router leaves a net whose pins share one routing tile (15 met2
 # tracks, 6.9 um) to the detailed router on the pin layers, off the trunk
