@@ -427,17 +427,19 @@ samples                 ``smp_*``                                 20    the notc
                                                                         the inner corner
 spectrum stream         ``spec_*``                                35    south, in the gap between range buffer 1 and
                                                                         sweep buffer 2
-core clock and reset    ``core_clk``, ``core_rst_n``              2     south, ``core_clk`` at the edge's centre,
-                                                                        which lies in the same gap
-configuration ring      ``ring_*``                                20    west, in the channel between chirp table 1 and
-                                                                        sweep buffer 0
-test                    ``test_mode``, ``scan_en``, ``scan_in``,  18    west, in the same channel
-                        ``scan_out``
+core clock and reset    ``core_clk``, ``core_rst_n``              2     south, in the same gap, ``core_clk`` between
+                                                                        the two halves of ``spec_data``
+configuration ring      ``ring_*``                                20    west, in the channel between the window table
+                                                                        and chirp table 0
+test                    ``test_mode``, ``scan_en``, ``scan_in``,  18    west, in the channel between the two chirp
+                        ``scan_out``                                    tables
 ======================  ========================================  ====  ===============================================
 
-The channel between chirp table 1 and sweep buffer 0 is the only opening in the
-west edge. It is 60 um plus the west strip's margin wide, and it also carries
-the part of sweep buffer 0's data pins that lies above chirp table 1.
+The west edge has three openings between its macros, 141 to 177 um
+wide (run r12). The ring pins use the lowest and the test pins the middle one. The
+channel between chirp table 1 and sweep buffer 0 carries the part of sweep
+buffer 0's data pins that lies above chirp table 1. In run r12 ``core_clk``
+stands 66 um east of the south edge's centre.
 
 The logic fills the L-shaped interior. The ingress stands at the notch's inner
 corner with the pre-chirp beside it. The lane chain runs across the middle of
@@ -738,18 +740,20 @@ not depend on the clock ratio, and at this ratio an acknowledge raised before
 its answer is held shows at the ring port, which the synchronizer hides at
 85 MHz.
 
-The testbench also watches each lane's clock enable at the ``GATE`` pin of its
-gate cell. In the ``workload``, ``basic``, ``edge`` and ``full`` runs every
-lane must be gated from start-up or a bank hand-over until the next record is
-complete, and within each job it must be enabled for between 4,096 and 4,112
-cycles for every pass in which it has a bin. A run fails if it finds other than
-one gate cell per lane. A lane clock gate's enable stuck at 1 is caught by the
-``basic`` run in the mutant check. The gate-level runs do not check the
-enables, because the sign-off command's netlist models turn each gate cell into
-a latch and leave no cell to bind the monitor to; those runs print that the
-enables were not checked.
+Each lane's clock enable is checked at the ``GATE`` pin of its gate cell by a
+monitor (``tb/gate_monitor.sv``) that ``make lane-gating`` binds into its own
+build of the testbench. The sign-off bench leaves it out, because that bench
+may not reach inside the design, and its runs print that the enables were not
+checked. In the ``basic`` and ``workload`` runs every lane must be gated from
+start-up or a bank hand-over until the next record is complete, and within
+each job it must be enabled for between 4,096 and 4,112 cycles for every pass
+in which it has a bin. A run fails if it finds other than one gate cell per
+lane. ``make lane-gating-bad`` plants every lane's enable stuck at 1 in a copy
+of the RTL and passes only when the check fails. The mutant check of the
+sign-off command cannot see the enables, so a lane clock gate's enable stuck
+at 1 stays a survivor there.
 
-One mutant survives every run: the sequencer's ``state == SETUP`` compare
+The other survivor is the sequencer's ``state == SETUP`` compare
 (``gen_setup``) with ``state[1]`` taken as 0. It differs from the RTL only in
 ``FLUSH`` with the setup counter at 7, and that counter is 0 outside ``SETUP``.
 ``make mutant-proof`` proves by k-induction (sby, smtbmc with z3) that a copy
