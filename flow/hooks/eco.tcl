@@ -30,11 +30,16 @@ report_worst_slack -max
 report_worst_slack -min
 report_check_types -max_slew -max_capacitance -violators
 
-# cells and masters before the repair
+# cells, masters and places before the repair
+# Antenna diodes stay free. The repair after detailed routing places them
+# without the tie cells' padding, and in run 13 a diode abutted a conb_1, so
+# the legalization here may move them; a moved diode's net is routed again.
 set before {}
+set places {}
 foreach inst [$block getInsts] {
   dict set before $inst [[$inst getMaster] getName]
-  if {[$inst getPlacementStatus] eq "PLACED"} {
+  dict set places $inst [$inst getLocation]
+  if {[$inst getPlacementStatus] eq "PLACED" && [[$inst getMaster] getName] ne "sky130_fd_sc_hd__diode_2"} {
     $inst setPlacementStatus LOCKED
   }
 }
@@ -54,13 +59,14 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
 check_placement -verbose
 
-# new and resized cells lose the wires of their nets
+# new, resized and moved cells lose the wires of their nets
 set changed {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "LOCKED"} {
     $inst setPlacementStatus PLACED
   }
-  if {[dict exists $before $inst] && [dict get $before $inst] eq [[$inst getMaster] getName]} continue
+  if {[dict exists $before $inst] && [dict get $before $inst] eq [[$inst getMaster] getName]
+    && [dict get $places $inst] eq [$inst getLocation]} continue
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
