@@ -47,6 +47,30 @@ foreach inst [$block getInsts] {
 # repair slew, capacitance and hold against the extraction
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
+
+# Buffer each SRAM output that repair_design leaves over its capacitance
+# limit. In run 13 the antenna diodes on three dout nets of a chirp table
+# reached 87 fF against the macro's 27.56 fF, and repair_design, which has
+# no driver to size there, inserted nothing.
+sta::redirect_string_begin
+report_check_types -max_capacitance -violators
+set report [sta::redirect_string_end]
+set dbu [$block getDbUnitsPerMicron]
+set buffered 0
+foreach line [split $report "\n"] {
+  if {![string match "*(VIOLATED)*" $line]} continue
+  set pin [get_pins -quiet [lindex $line 0]]
+  if {$pin eq ""} {
+    error "eco: no pin [lindex $line 0] of the capacitance report"
+  }
+  if {![[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} continue
+  lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+  insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -net [get_nets -of_objects $pin] -location [list \
+    [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name eco_macro_buffer_$buffered \
+    -net_name eco_macro_net_$buffered
+  incr buffered
+}
+puts "eco: $buffered macro outputs buffered"
 repair_timing -hold -hold_margin 0.05 -verbose
 
 # resized cells move with the new ones, the rest stay locked
