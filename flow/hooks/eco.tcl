@@ -59,12 +59,17 @@ set dbu [$block getDbUnitsPerMicron]
 set buffered 0
 foreach line [split $report "\n"] {
   if {![string match "*(VIOLATED)*" $line]} continue
-  set pin [get_pins -quiet [lindex $line 0]]
+  set name [lindex $line 0]
+  set pin [get_pins -quiet $name]
   if {$pin eq ""} {
-    error "eco: no pin [lindex $line 0] of the capacitance report"
+    set pin [sta::find_pin $name]
   }
-  if {![[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} continue
-  lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+  if {$pin eq "" || $pin eq "NULL"} {
+    error "eco: no pin $name of the capacitance report"
+  }
+  set db_pin [sta::sta_to_db_pin $pin]
+  if {![[[$db_pin getInst] getMaster] isBlock]} continue
+  lassign [$db_pin getAvgXY] found x y
   insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -net [get_nets -of_objects $pin] -location [list \
     [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name eco_macro_buffer_$buffered \
     -net_name eco_macro_net_$buffered
