@@ -75,7 +75,7 @@ The status column gives what the runs show at the commit of this file.
      - Reset synchronizers pass their port in ``test_mode``, and the resets are
        held inactive during shift.
      - scan shift simulation of each chain on the final netlist
-     - open: the scan simulation is not written yet
+     - all 8 chains shift on the final netlist (``make scan-sim``, r09, r13)
    * - R8
      - A fixed window bound of 65,792 cycles ruled out three lanes, which need
        at least 90,112.
@@ -128,3 +128,88 @@ The review also checked and found sound the transform's signs and kernel
 indexing, the word widths, the reads per cycle against the macro ports, the
 one-cycle 36-bit accumulate at the slow corner, the sample broadcast over about
 1.9 mm, the port budgets and the pin counts per edge.
+
+Findings of the layout runs
+---------------------------
+
+The runs found the following faults after the review. Each row gives the
+run that showed it, the fix and the run that shows the fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 35 20 8
+
+   * - id
+     - failing case
+     - fix
+     - shown by
+     - status
+   * - L1
+     - Six clock trunk nets broke the met4 side-area ratio (worst 717 against
+       400), because the trunks are routed in a pass of their own that no
+       diode repair reaches (r09).
+     - An antenna diode beside every trunk sink, placed clear of the straps
+       before global routing, and a repair inside the trunk pass for any
+       fault left.
+     - signoff ``antenna``
+     - closed in r13
+   * - L2
+     - Diodes added after the trunk pass were joined through met5 and left
+       the met4 piece at two leaf buffers unprotected (r11).
+     - The sink diodes of L1, routed with their trunks.
+     - trunk pass of r11 and r13
+     - closed
+   * - L3
+     - The flow's own antenna loop after detailed routing put 11 diodes a
+       round on one SRAM data net for four rounds (r10).
+     - Repair with a 30% margin, at most three rounds, and an error if a
+       fault is left.
+     - route log of r13
+     - closed
+   * - L4
+     - Three clkbuf_16 cells found no site clear of the met4 straps, and a
+       trunk wire lay 0.51 um from a strap against the rule's 0.6 um (r09).
+     - Clock buffers on the trunks and a clear-site search over nearby rows.
+     - ``make clock-trunks``, which now measures the spacing to the straps
+     - closed in r13
+   * - L5
+     - A diode from the global-route repair on a trunk net stood 0.2 um from
+       a strap and left the trunk pass a 0.51 um spacing fault (r11).
+     - None yet. Hard blockages over the straps would move the cells standing
+       there.
+     - ``make clock-trunks``
+     - open, not met in r12 or r13
+   * - L6
+     - A register that the tree builder left on a trunk net was moved to a
+       leaf 484 um away, whose slew reached 160.6 ps at the typical corner
+       against 150 ps (r12).
+     - A leaf buffer of its own for a register over 100 um from every leaf.
+     - signoff ``clocks``
+     - closed in r13
+   * - L7
+     - A met5 via pad of the ``ring_clk`` trunk stood 0.22 um outside the west
+       edge (r10, found by the hand-off checks).
+     - The trunk pass keeps met5 off a 3.5 um band along the die's edges.
+     - GDS of r13
+     - closed in r13
+   * - L8
+     - A lane clock gate's enable stuck at 1 survived every run, because it
+       changes no output (r09).
+     - A monitor of the gate cells in a bench build of its own
+       (``make lane-gating``).
+     - ``make lane-gating-bad``
+     - closed; the sign-off mutant check still lists it
+   * - L9
+     - A diode from the antenna repair after detailed routing abutted a
+       conb_1 inside its one-site padding, and the repair stage's placement
+       check stopped the run (r13).
+     - The repair stage may move antenna diodes and routes their nets again.
+     - repair stage of r13
+     - closed in r13
+   * - L10
+     - Antenna diodes loaded three SRAM outputs past the macro's 27.56 fF
+       (86.7 and 54.7 fF, and one just over), and ``repair_design``
+       inserted nothing, having no driver to size (r13).
+     - The repair stage buffers each macro output left over its limit.
+     - signoff ``electrical``
+     - closed in r13

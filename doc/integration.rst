@@ -8,15 +8,15 @@ the north-east corner. The ports, registers and protocols are given in full in
 the Interface description. These notes collect what you need to place, connect,
 power and time the block in the chip.
 
-Figures marked r10 come from the routed database of run r10 and its hand-off
-views. They will change with the final run, and the views that ``make handoff``
-writes from it are the reference.
+Figures marked r13 come from the final database of run r13 and the hand-off
+views that ``make handoff`` wrote from it. Two findings come from the trial
+database of run r10 and say so.
 
 Outline and pins
 ----------------
 
 The outline is a 1.5:1 rectangle with its north-east corner notched out, 40% of
-the width by 35% of the height. In r10 the bounding box is 3,173.10 x
+the width by 35% of the height. In r13 the bounding box is 3,173.10 x
 2,115.40 um and the notch 1,269.24 x 740.39 um, so the notch's edges lie at
 x = 1,903.86 um and y = 1,375.01 um.
 
@@ -31,7 +31,7 @@ are on met2 (0.28 um wide, 0.92 um pitch), and pins on vertical edges are on
 met3 (0.30 um wide, 1.36 um pitch).
 
 ======================  ================================================  =====  ========================
-edge                    pins                                              layer  position in r10 (um)
+edge                    pins                                              layer  position in r13 (um)
 ======================  ================================================  =====  ========================
 south                   ``spec_data[31:0]``, ``spec_valid``,              met2   x 1,636.77 to 1,670.17
                         ``spec_ready``, ``spec_last``, ``core_clk``,
@@ -63,17 +63,16 @@ above the notch the met5 straps end 1.6 um from the notch's vertical edge, so
 keep your cells and wires at least a spacing rule away from the outline. Leave
 a routing channel outside each pin group on the pins' layer.
 
-In r10 one shape leaves the outline: a 3.2 um met5 wire of the ``ring_clk``
-trunk reaches 0.22 um past the west edge at y = 423.3 um. The abstract does not
-show it, so keep your met5 clear of that spot. The GDS of r10 has no shape in
-the notch apart from the outline's boundary marker.
+Every shape of the block lies inside its bounding box (run r13). The clock
+trunks keep met5 3.5 um clear of the outline, because in an earlier run a met5
+via pad of the ``ring_clk`` trunk stood 0.22 um past the west edge.
 
 Power
 -----
 
 The supply pins are ``VPWR`` and ``VGND``. Both are horizontal met5 straps,
 3.2 um wide, which alternate 27.2 um apart, so each supply repeats every
-54.4 um. In r10 the ``VGND`` straps are centred at y = 48.96 + 54.4 k um and the
+54.4 um. In r13 the ``VGND`` straps are centred at y = 48.96 + 54.4 k um and the
 ``VPWR`` straps at y = 76.16 + 54.4 k um, 38 of each. They start 20.24 um inside
 the west edge. Below the notch they end 20.26 um inside the east edge, and above
 it 1.6 um short of the notch's vertical edge.
@@ -93,7 +92,7 @@ writes from the routed database. Each of the nine SRAMs is taken as active at
 specification's limit of 3% per rail is the block's share of the chip's drop,
 measured from those feed points. Your own drop up to the feed points adds to
 it, so it must fit in what the chip's budget leaves after the block's 3%. Run
-r09 measured 0.29% inside the block. If you feed fewer strap ends, that figure
+r13 measured 0.29% inside the block. If you feed fewer strap ends, that figure
 no longer holds.
 
 Clocks
@@ -122,18 +121,18 @@ tree against, and the spread (skew) without and with the grade's derates.
 ==========  ==============  =======================  ==============  ================
 clock       corner          insertion delay (ns)     skew (ns)       skew, derated
 ==========  ==============  =======================  ==============  ================
-core_clk    ss_100C_1v60    3.270 to 4.069           0.799           1.333
-core_clk    tt_025C_1v80    1.785 to 2.260           0.475           0.769
-core_clk    ff_n40C_1v95    1.190 to 1.519           0.329           0.526
-smp_clk     ss_100C_1v60    1.036 to 1.065           0.028           0.176
-smp_clk     tt_025C_1v80    0.588 to 0.604           0.016           0.099
-smp_clk     ff_n40C_1v95    0.400 to 0.412           0.012           0.069
-ring_clk    ss_100C_1v60    1.371 to 1.439           0.068           0.267
-ring_clk    tt_025C_1v80    0.762 to 0.801           0.039           0.150
-ring_clk    ff_n40C_1v95    0.514 to 0.541           0.027           0.102
+core_clk    ss_100C_1v60    3.345 to 4.144           0.798           1.342
+core_clk    tt_025C_1v80    1.830 to 2.297           0.468           0.768
+core_clk    ff_n40C_1v95    1.223 to 1.545           0.322           0.523
+smp_clk     ss_100C_1v60    1.083 to 1.115           0.031           0.186
+smp_clk     tt_025C_1v80    0.613 to 0.631           0.018           0.105
+smp_clk     ff_n40C_1v95    0.415 to 0.428           0.013           0.072
+ring_clk    ss_100C_1v60    1.404 to 1.453           0.050           0.252
+ring_clk    tt_025C_1v80    0.779 to 0.809           0.030           0.142
+ring_clk    ff_n40C_1v95    0.523 to 0.545           0.022           0.097
 ==========  ==============  =======================  ==============  ================
 
-These are run r10's figures, rising edges. The derated skew takes the earliest
+These are run r13's figures, rising edges. The derated skew takes the earliest
 arrival with the early derate (0.95) and the latest with the late one (1.092).
 
 Port budgets
@@ -344,4 +343,4 @@ What the views leave out
   constraints. Each was resolved on the slow corner's tree.
 - ``ofdr_engine.v`` leaves out fill, tap and decap cells, and keeps the antenna
   diodes, whose pins the SPEF loads. ``ofdr_engine.pwr.v`` has every cell.
-- The block's LVS (run r09) treated the SRAMs as black boxes.
+- The block's LVS (run r13) treated the SRAMs as black boxes.

@@ -82,6 +82,10 @@ DRC, LVS                    clean        clean
 Project checks
 --------------
 
-The resumed ``make signoff`` ran the four-state simulations and the scan
-shift simulation after the sign-off command; their results are in the run's
-``build/signoff_steps`` folder and are superseded by run 13.
+The resumed ``make signoff`` ran every project check of commit 00c0ce9 after
+the sign-off command, and each passed, with its planted failure: four-state
+(synthesized and final netlists), scan shift of all 8 chains, clock trunks
+(with the new strap-spacing item), clock slew, utilization, the mutant proof,
+and the hand-off views with their abstract check and read-back. The lane
+gating build did not exist at that commit. Its summary counted 1 failed step
+of 16, the sign-off command.

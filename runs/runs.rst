@@ -16,13 +16,20 @@ r06  detailed route       936518b*      +1.29     0        +0.11     0         1
 r07  detailed route       be6307a       -         -        -         0         3 + 12       -          trunk clearance; SRAM shorts
 r08  trunk pass           d84b359       -         -        +0.152    0         5 (trunk)    -          repair margins; stopped
 r09  sign-off             6c63402       +1.38     0        +0.136    0         0            73,467     SIGNOFF OPEN: antenna (6)
-r10  detailed route       941a34e*      -         -        -         0         0, 1 trunk   -          trunk-pass diodes; unfinished
+r10  final                941a34e*      -         -        -         0         0, 1 trunk   -          trunk-pass diodes; see r10
+r11  trunk pass           48a5606..*    -         -        -         0         2 / 1 trunk  -          trials on r04's placement
+r12  sign-off             00c0ce9       +0.24     0        +0.131    0         0            74,844     clean checkout; FAIL 2 checks
+r13  sign-off, release   e292892       +0.40     0        +0.132    0         0            74,764     SIGNOFF PASS; see r13
 ===  ===================  ============  ========  =======  ========  ========  ===========  =========  ============================
 
 r03's slack is after the clock tree with propagated clocks; its global route
 had no overflow (13.4% of the resources used). From r06 on, slack and hold
 at global route come from global-route parasitics with propagated clocks.
 r06 ran uncommitted work on top of 936518b that landed, with the clearance
-change of r07, in be6307a; r10 ran a change that is not committed (see its
-record). r09's figures are sign-off's, extracted; its
+change of r07, in be6307a; r10 ran a change that landed in b5f7fa4 and
+finished after its session had ended, with the flow's antenna loop repeating
+four rounds on one SRAM data net before it cleared. r11 ran the working tree
+between 48a5606 and 2afd600 (see its record). r12 and r13 ran from clean
+checkouts; r13 routed at 67230b4 and was resumed from the repair stage at
+e292892 (see its record). r09's figures are sign-off's, extracted; its
 cells are placed cells with fill left out.
