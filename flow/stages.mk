@@ -14,7 +14,8 @@ $(RESULTS_DIR)/2_1_floorplan.odb: $(STAGE_DIR)/floorplan.mk $(PLAN_DIR)/floorpla
 
 $(RESULTS_DIR)/3_1_place_gp_skip_io.odb: $(STAGE_DIR)/place.mk
 
-$(RESULTS_DIR)/3_3_place_gp.odb: $(POST_GLOBAL_PLACE_TCL) $(PROJECT_DIR)/flow/hooks/scan_stitch.tcl
+$(RESULTS_DIR)/3_3_place_gp.odb: $(POST_GLOBAL_PLACE_TCL) $(PROJECT_DIR)/flow/hooks/scan_stitch.tcl \
+  $(PROJECT_DIR)/flow/hooks/capture_place.tcl
 
 $(RESULTS_DIR)/3_5_place_dp.odb: $(PRE_DETAIL_PLACE_TCL)
 
