@@ -33,6 +33,29 @@ foreach inst [$block getInsts] {
   }
 }
 puts "global_route_antenna: $removed diodes removed from the clock trunks"
+
+# Close the gaps in the diodes' numbers. repair_antennas names a new diode
+# ANTENNA_<count + 1>, so a gap makes it reuse a name; OpenROAD then creates
+# no cell and crashed (signal 11 in setDiodeLoc) in the repair after detailed
+# routing of run r16. The highest numbers move into the gaps.
+set numbers [dict create]
+foreach inst [$block getInsts] {
+  if {[regexp {^ANTENNA_(\d+)$} [$inst getName] -> number]} {
+    dict set numbers $number $inst
+  }
+}
+set count [dict size $numbers]
+set highest [lsort -integer -decreasing [dict keys $numbers]]
+set renamed 0
+for {set number 1} {$number <= $count} {incr number} {
+  if {[dict exists $numbers $number]} continue
+  set inst [dict get $numbers [lindex $highest $renamed]]
+  puts "global_route_antenna: [$inst getName] renamed ANTENNA_$number"
+  if {![$inst rename ANTENNA_$number]} {
+    error "global_route_antenna: [$inst getName] could not be renamed ANTENNA_$number"
+  }
+  incr renamed
+}
 check_placement -verbose
 
 source [file dirname [info script]]/signal_guides.tcl
