@@ -175,10 +175,11 @@ run that showed it, the fix and the run that shows the fix.
    * - L5
      - A diode from the global-route repair on a trunk net stood 0.2 um from
        a strap and left the trunk pass a 0.51 um spacing fault (r11).
-     - None yet. Hard blockages over the straps would move the cells standing
-       there.
+     - Diodes that the global-route repair adds to a trunk net are removed;
+       the trunk pass repairs the trunks' antennas itself, clear of the
+       straps. Met again in r15 (``ANTENNA_1729``, 0.510 um).
      - ``make clock-trunks``
-     - open, not met in r12 or r13
+     - closed in r17
    * - L6
      - A register that the tree builder left on a trunk net was moved to a
        leaf 484 um away, whose slew reached 160.6 ps at the typical corner
@@ -213,3 +214,11 @@ run that showed it, the fix and the run that shows the fix.
      - The repair stage buffers each macro output left over its limit.
      - signoff ``electrical``
      - closed in r13
+   * - L11
+     - Global placement pulled sweep buffer bank 3's capture registers up to
+       570 um from the SRAM pins, so a half-cycle read crossed 16 repeaters
+       and setup fell to +0.40 ns from run 9's +1.38 ns (r12 to r14).
+     - Each register that is the one load of an SRAM output is moved beside
+       the output's pin after global placement.
+     - signoff ``slack``: +1.58 ns (r15)
+     - closed in r15

@@ -541,7 +541,10 @@ wire to the capture register and the clock skew between the macro's clock pin
 and that register. The model's arc is 0.34 to 0.53 ns, so at r = 2 the derated
 arc is 1.16 ns and the read keeps almost 4 ns for wire and skew. No logic
 stands between a ``dout`` pin and its capture register, and the register is
-placed at the pins.
+placed at the pins: after global placement the flow moves each register that
+is the one load of a ``dout`` pin beside that pin (``capture_place.tcl``).
+Runs 12 to 14, before that step, left sweep buffer bank 3's registers up to
+570 um from their pins, and the read had +0.40 ns.
 
 Crossings and resets
 ~~~~~~~~~~~~~~~~~~~~

@@ -20,6 +20,10 @@ r10  final                941a34e*      -         -        -         0         0
 r11  trunk pass           48a5606..*    -         -        -         0         2 / 1 trunk  -          trials on r04's placement
 r12  sign-off             00c0ce9       +0.24     0        +0.131    0         0            74,844     clean checkout; FAIL 2 checks
 r13  sign-off, release   e292892       +0.40     0        +0.132    0         0            74,764     SIGNOFF PASS; see r13
+r14  sign-off            49d7473       +0.40     0        +0.132    0         0            74,764     PASS, 18 of 18, one command
+r15  sign-off            d3c0717       +1.58     0        +0.070    0         0            74,330     PASS; 1 trunk spacing fault
+r16  detailed route      f665950*      -         -        -         0         -            -          crashed in antenna repair
+r17  sign-off            1c77070       +1.57     0        +0.070    0         0            74,307     SIGNOFF PASS; see r17
 ===  ===================  ============  ========  =======  ========  ========  ===========  =========  ============================
 
 r03's slack is after the clock tree with propagated clocks; its global route
@@ -31,5 +35,8 @@ finished after its session had ended, with the flow's antenna loop repeating
 four rounds on one SRAM data net before it cleared. r11 ran the working tree
 between 48a5606 and 2afd600 (see its record). r12 and r13 ran from clean
 checkouts; r13 routed at 67230b4 and was resumed from the repair stage at
-e292892 (see its record). r09's figures are sign-off's, extracted; its
+e292892 (see its record). r14 to r17 ran from clean checkouts beside the
+locked files; r14, r15 and r17 each as one command. r16 crashed at
+f665950, was resumed at 1c77070 from global routing and stopped by hand
+(see its record). r09's figures are sign-off's, extracted; its
 cells are placed cells with fill left out.
