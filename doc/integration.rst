@@ -8,15 +8,16 @@ the north-east corner. The ports, registers and protocols are given in full in
 the Interface description. These notes collect what you need to place, connect,
 power and time the block in the chip.
 
-Figures marked r13 come from the final database of run r13 and the hand-off
-views that ``make handoff`` wrote from it. Two findings come from the trial
-database of run r10 and say so.
+Figures marked r17 come from the final database of run r17 and the hand-off
+views that ``make handoff`` wrote from it. The outline, the pins and the
+supply straps are the same as in runs r13 and r14. Two findings come from the
+trial database of run r10 and say so.
 
 Outline and pins
 ----------------
 
 The outline is a 1.5:1 rectangle with its north-east corner notched out, 40% of
-the width by 35% of the height. In r13 the bounding box is 3,173.10 x
+the width by 35% of the height. In r17 the bounding box is 3,173.10 x
 2,115.40 um and the notch 1,269.24 x 740.39 um, so the notch's edges lie at
 x = 1,903.86 um and y = 1,375.01 um.
 
@@ -31,7 +32,7 @@ are on met2 (0.28 um wide, 0.92 um pitch), and pins on vertical edges are on
 met3 (0.30 um wide, 1.36 um pitch).
 
 ======================  ================================================  =====  ========================
-edge                    pins                                              layer  position in r13 (um)
+edge                    pins                                              layer  position in r17 (um)
 ======================  ================================================  =====  ========================
 south                   ``spec_data[31:0]``, ``spec_valid``,              met2   x 1,636.77 to 1,670.17
                         ``spec_ready``, ``spec_last``, ``core_clk``,
@@ -63,7 +64,7 @@ above the notch the met5 straps end 1.6 um from the notch's vertical edge, so
 keep your cells and wires at least a spacing rule away from the outline. Leave
 a routing channel outside each pin group on the pins' layer.
 
-Every shape of the block lies inside its bounding box (run r13). The clock
+Every shape of the block lies inside its bounding box (run r17). The clock
 trunks keep met5 3.5 um clear of the outline, because in an earlier run a met5
 via pad of the ``ring_clk`` trunk stood 0.22 um past the west edge.
 
@@ -72,7 +73,7 @@ Power
 
 The supply pins are ``VPWR`` and ``VGND``. Both are horizontal met5 straps,
 3.2 um wide, which alternate 27.2 um apart, so each supply repeats every
-54.4 um. In r13 the ``VGND`` straps are centred at y = 48.96 + 54.4 k um and the
+54.4 um. In r17 the ``VGND`` straps are centred at y = 48.96 + 54.4 k um and the
 ``VPWR`` straps at y = 76.16 + 54.4 k um, 38 of each. They start 20.24 um inside
 the west edge. Below the notch they end 20.26 um inside the east edge, and above
 it 1.6 um short of the notch's vertical edge.
@@ -92,7 +93,7 @@ writes from the routed database. Each of the nine SRAMs is taken as active at
 specification's limit of 3% per rail is the block's share of the chip's drop,
 measured from those feed points. Your own drop up to the feed points adds to
 it, so it must fit in what the chip's budget leaves after the block's 3%. Run
-r13 measured 0.29% inside the block. If you feed fewer strap ends, that figure
+r17 measured 0.29% inside the block. If you feed fewer strap ends, that figure
 no longer holds.
 
 Clocks
@@ -121,18 +122,18 @@ tree against, and the spread (skew) without and with the grade's derates.
 ==========  ==============  =======================  ==============  ================
 clock       corner          insertion delay (ns)     skew (ns)       skew, derated
 ==========  ==============  =======================  ==============  ================
-core_clk    ss_100C_1v60    3.345 to 4.144           0.798           1.342
-core_clk    tt_025C_1v80    1.830 to 2.297           0.468           0.768
-core_clk    ff_n40C_1v95    1.223 to 1.545           0.322           0.523
-smp_clk     ss_100C_1v60    1.083 to 1.115           0.031           0.186
-smp_clk     tt_025C_1v80    0.613 to 0.631           0.018           0.105
-smp_clk     ff_n40C_1v95    0.415 to 0.428           0.013           0.072
-ring_clk    ss_100C_1v60    1.404 to 1.453           0.050           0.252
-ring_clk    tt_025C_1v80    0.779 to 0.809           0.030           0.142
-ring_clk    ff_n40C_1v95    0.523 to 0.545           0.022           0.097
+core_clk    ss_100C_1v60    3.445 to 3.855           0.410           0.934
+core_clk    tt_025C_1v80    1.916 to 2.124           0.208           0.496
+core_clk    ff_n40C_1v95    1.293 to 1.430           0.138           0.332
+smp_clk     ss_100C_1v60    1.064 to 1.098           0.034           0.186
+smp_clk     tt_025C_1v80    0.602 to 0.622           0.019           0.105
+smp_clk     ff_n40C_1v95    0.410 to 0.425           0.014           0.073
+ring_clk    ss_100C_1v60    1.418 to 1.462           0.044           0.247
+ring_clk    tt_025C_1v80    0.787 to 0.813           0.026           0.139
+ring_clk    ff_n40C_1v95    0.531 to 0.550           0.019           0.095
 ==========  ==============  =======================  ==============  ================
 
-These are run r13's figures, rising edges. The derated skew takes the earliest
+These are run r17's figures, rising edges. The derated skew takes the earliest
 arrival with the early derate (0.95) and the latest with the late one (1.092).
 
 Port budgets
@@ -343,4 +344,4 @@ What the views leave out
   constraints. Each was resolved on the slow corner's tree.
 - ``ofdr_engine.v`` leaves out fill, tap and decap cells, and keeps the antenna
   diodes, whose pins the SPEF loads. ``ofdr_engine.pwr.v`` has every cell.
-- The block's LVS (run r13) treated the SRAMs as black boxes.
+- The block's LVS (run r17) treated the SRAMs as black boxes.

@@ -11,36 +11,33 @@ long-life grade.
 
 ![routed block](runs/routed.png)
 
-The picture is the routed block of run r13, before the repair stage and fill:
+The picture is the routed block of run r17, before the repair stage and fill:
 SRAMs grey, channels with soft blockages orange, lanes blue, chirp generator
 green, pre- and post-chirp purple, gauge unit orange, ingress and ring teal.
 `runs/placed.png` is the placed block of run r04.
 
 ## Status
 
-Run r13 gave **SIGNOFF PASS**: `signoff run signoff/ofdr_engine.toml` in both
-modes (func, shift) at every corner, on the final database of `make signoff`
-from a clean checkout, with nothing on the pending list. The same `make
-signoff` ran every project check with its planted failure, and each passed: 18
-of 18 steps (`build/signoff_steps/summary.txt`). The block is flat: it has one
-level, so its own timing is the flat timing that the requirements ask for
-across a hierarchy.
+Run r17 gave **SIGNOFF PASS** on commit 1c77070: one uninterrupted `make
+signoff NUM_CORES=8` in a fresh clone beside the locked files, with no build
+folder, rebuilt synthesis to GDS, ran `signoff run signoff/ofdr_engine.toml`
+in both modes (func, shift) at every corner with the lock compared and nothing
+on the pending list, and then every project check with its planted failure:
+18 of 18 steps passed (`build/signoff_steps/summary.txt`). The block is flat:
+it has one level, so its own timing is the flat timing that the requirements
+ask for across a hierarchy. See runs/r17_clean_checkout_final.rst.
 
-The run from a clean checkout did not go through as one command. `make
-signoff` at commit 67230b4, with an empty build folder, built synthesis,
-placement, the clock trees and routing, and then stopped in the repair stage:
-first on a placement check (an antenna diode abutting a tie cell), then, after
-that fix, on three SRAM outputs over their capacitance limit, which the
-sign-off command failed, and once on a bracket in the new code. Each fix
-(63ffee1, edf2919, e292892) changes only the repair stage, and `make signoff`
-was started again in the same clone each time, going on from that stage. The
-routed database is therefore the clean run's, and everything from the repair
-stage on comes from commit e292892. See runs/r13_clean_checkout_signoff.rst.
+Run r14 did the same, uninterrupted, for commit 49d7473 (run r13's design) and
+passed 18 of 18 steps with run r13's figures. Runs r15 and r16 then changed
+the flow at two causes, each found in a run: capture registers beside their
+SRAM pins (setup +0.40 to +1.57 ns in run r17), and no global-route diodes on the clock
+trunks (r15's one failure, a trunk wire 0.510 um from a strap), with the
+diodes' names kept without gaps (r16's route crashed on a reused name).
 
 RTL freeze is declared at commit 6c63402 (run r09). The RTL has not changed
 since the scan and skid-register changes of run r04, and any later change
 needs a reason from a report, a review or a failing test. The outline, from
-runs r04 and r13:
+runs r04 and r17:
 
 | item | value |
 |---|---|
@@ -48,65 +45,63 @@ runs r04 and r13:
 | bounding box | 3,173.10 x 2,115.40 um = 6,712,376 um2 (the specification's limit is 6,712,400 um2) |
 | die area (notched) | 5,772,643 um2 |
 | notched core | 5,553,792 um2 |
-| utilization | 45.1% at the floorplan (r04), 47.9% routed (r13), logic, taps and macros over the notched core |
+| utilization | 45.1% at the floorplan (r04), 47.9% routed (r17), logic, taps and macros over the notched core |
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock at ss_100C_1v60 | 85 MHz, WNS >= 0 | +0.40 ns setup, extracted, signoff (func; +18.9 ns in shift) | r13 at e292892 |
-| hold at ff_n40C_1v95 | >= 0 | +0.132 ns, extracted, signoff (+0.52 ns at ss_100C_1v60) | r13 |
-| global-route overflow | 0 | 0 (14.66% of resources) | r13 at 67230b4 |
-| detailed route | 0 faults | 0 (signoff `routing`); trunk pass 0 faults | r13 |
-| antenna | 0 | 0 (signoff `antenna`); 979 sink diodes on the trunks, none added by the trunk pass | r13 |
-| DRC / LVS | clean | 0 markers / clean (SRAMs as black boxes) | r13 |
+| core clock at ss_100C_1v60 | 85 MHz, WNS >= 0 | +1.57 ns setup, extracted, signoff (func; +19.06 ns in shift) | r17 at 1c77070 |
+| hold at ff_n40C_1v95 | >= 0 | +0.070 ns, extracted, signoff (+0.31 ns at ss_100C_1v60) | r17 |
+| global-route overflow | 0 | 0 (14.75% of resources) | r17 |
+| detailed route | 0 faults | 0 (signoff `routing`); trunk pass 0 faults | r17 |
+| antenna | 0 | 0 (signoff `antenna`); sink diodes on the trunks, none added by the trunk pass | r17 |
+| DRC / LVS | clean | 0 markers / clean (SRAMs as black boxes) | r17 |
 | setup / hold uncertainty | 0.35 / 0.05 ns | applied | flow/constraints |
 | cell derate (long-life) | 5% OCV x 4% end of life | 1.092 / 0.95 | flow/grade |
 | SRAM late derate | typical-only model | 1.984 (ss/tt 1.816 x 1.092) | flow/grade |
-| max transition data / clock | 1.0 / 0.5 ns | signoff `electrical` and `clocks` pass (clock slew 106.0 ps at tt, limit 150); clock slew worst 0.451 ns at ss (`make clock-slew`) | r13 |
-| clock trunks on met4/met5, double width | no exceptions | 134 trunk nets, all on met4/met5 at 2x width, no shape of 11,177 closer to a strap than the rule; 848 leaf nets on met1 to met4 (`make clock-trunks`) | r13 |
-| clock skew (core, slow corner) | balanced with SRAM pins | 0.82 ns (signoff figure) | r13 |
+| max transition data / clock | 1.0 / 0.5 ns | signoff `electrical` and `clocks` pass (clock slew 100.3 ps at tt, limit 150); clock slew worst 0.371 ns at ss (`make clock-slew`) | r17 |
+| clock trunks on met4/met5, double width | no exceptions | 139 trunk nets, all on met4/met5 at 2x width, no shape of 11,031 closer to a strap than the rule; 817 leaf nets on met1 to met4 (`make clock-trunks`) | r17 |
+| clock skew (core, slow corner) | balanced with SRAM pins | 0.42 ns (signoff figure) | r17 |
 | input delay, samples | 6.4 ns | set | flow/constraints |
 | output delay, spectrum | 5.9 ns | set | flow/constraints |
 | ring I/O delay | 22.5 ns | set | flow/constraints |
 | starting utilization | 45% | 45.1% at the floorplan | r04 |
-| outline | 1.5:1, notch 40% x 35% | 3,173.10 x 2,115.40 um, notch 1,269.2 x 740.4 um | r04, r13 |
-| lanes | 3 to 5, nearest 40,000 cells | 3 (66,726 cells synthesized; planned size corrected) | r01, r13 |
+| outline | 1.5:1, notch 40% x 35% | 3,173.10 x 2,115.40 um, notch 1,269.2 x 740.4 um | r04, r17 |
+| lanes | 3 to 5, nearest 40,000 cells | 3 (66,726 cells synthesized; planned size corrected) | r01, r17 |
 | window cycles / passes | <= 4,112 | 90,156 / 22 = 4,098 | bench |
 | passes x lanes | 64 to 66 | 66 | bench |
-| macro area | >= 2,091,000 um2 | 2,091,717 um2 | r13 |
-| static IR drop | 3% per rail | 0.29% (feed points where the chip's met5 straps cross the edges, 4 mW per SRAM) | r13 |
-| power (tt_025C_1v80, workload) | reported | 115.6 mW | r13 |
-| scan | full scan, 8 chains, no mixed clocks | 8 chains shift on the final netlist (`make scan-sim`) | r13 |
-| four-state after reset | no unknown control output | passes on the synthesized and the final netlist | r13 |
-| bench | 12 runs, all pass | 12 pass | r13 (signoff `bench`) |
-| coverage | 90% lines and branches | 100% lines, 99.0% branches | r13 (signoff `coverage`), in CI |
-| mutants | 26 of 30, 14 of 20 control | 28 of 30, 20 of 20 (the two survivors are listed below) | r13 (signoff `mutants`) |
-| lane clock gating | idle lanes gated | enables checked in basic and workload (`make lane-gating`); the stuck enable fails it | r13 |
-| hand-off views | GDS, LEF, netlists, Liberty and SPEF per corner, SDC per mode | written by `make handoff`, abstract checked, every view read back into OpenROAD | r13 |
-| sign-off, both modes | SIGNOFF PASS | SIGNOFF PASS (28 passed; lock, frozen, rebuilt, levels, faults and record not applicable in the clone) | r13 at e292892 |
-| release | nothing open | SIGNOFF PASS with `--release` (30 passed, nothing open) | r13 database, commit e292892 |
+| macro area | >= 2,091,000 um2 | 2,091,717 um2 | r17 |
+| static IR drop | 3% per rail | 0.29% (feed points where the chip's met5 straps cross the edges, 4 mW per SRAM) | r17 |
+| power (tt_025C_1v80, workload) | reported | 115.5 mW | r17 |
+| scan | full scan, 8 chains, no mixed clocks | 8 chains shift on the final netlist (`make scan-sim`) | r17 |
+| four-state after reset | no unknown control output | passes on the synthesized and the final netlist | r17 |
+| bench | 12 runs, all pass | 12 pass | r17 (signoff `bench`) |
+| coverage | 90% lines and branches | 100% lines, 99.0% branches | r17 (signoff `coverage`), in CI |
+| mutants | 26 of 30, 14 of 20 control | 28 of 30, 20 of 20 (the two survivors are listed below) | r17 (signoff `mutants`) |
+| lane clock gating | idle lanes gated | enables checked in basic and workload (`make lane-gating`); the stuck enable fails it | r17 |
+| hand-off views | GDS, LEF, netlists, Liberty and SPEF per corner, SDC per mode | written by `make handoff`, abstract checked, every view read back into OpenROAD | r17 |
+| sign-off, both modes | SIGNOFF PASS | SIGNOFF PASS (29 passed, lock included; frozen, rebuilt, levels, faults and record not applicable) | r17 at 1c77070 |
+| release | nothing open | SIGNOFF PASS with `--release` (30 passed) on run r13's database, release 1.0; not run at 1c77070 | r13, commit e292892 |
 
 Every timing figure that rests on the SRAM models is an estimate, because the
-kit's SRAM Liberty is typical only. Setup slack fell from +1.38 ns (r09) to
-+0.40 ns with the fresh synthesis and placement of runs 12 and 13 (runs 5 to
-11 reused run 4's placement). The worst path is a half-cycle SRAM read into
-its capture register through a chain of repeaters (sweep buffer bank 3 in
-r13); the records of runs 12 and 13 give the paths.
+kit's SRAM Liberty is typical only. Setup slack is +1.57 ns, above run 9's
++1.38 ns. Runs 12 to 14 had +0.40 ns: global placement had pulled sweep buffer
+bank 3's capture registers up to 570 um from their SRAM pins, and the
+half-cycle read crossed 16 repeaters. The flow now moves each register that
+is the one load of an SRAM output beside the pin (run r15), and the worst path
+is the `spec_ready` input, inside its port budget.
+
+CI (`.ci/run` with an empty HOME) passed at commit f665950, whose CI inputs
+equal 1c77070's except the global-route step, which CI does not reach:
+5 of 5 steps in 27 minutes at 6 jobs.
 
 ### Open and known weaknesses
 
-- The clean-checkout run was resumed three times from the repair stage after
-  fixes, as the Status says; a single uninterrupted `make signoff` of the
-  final commit has not been run. The repair stage reads the routed database
-  afresh each time, and no input of the earlier stages changed after
-  67230b4, so such a run is expected to give run r13's database, but that is
-  not shown.
-- A diode that the global-route antenna repair puts on a trunk net may stand
-  beside a met4 strap, which left a 0.51 um trunk spacing fault in a trial on
-  run 4's placement (run 11). Runs 12 and 13 did not meet it, and no fix is in
-  the flow: hard placement blockages over the straps would move the cells
-  standing there.
-- Setup slack lost 0.98 ns of margin against run 9 (see above); it was
-  not recovered.
+- Hold at ff_n40C_1v95 is +0.070 ns, against +0.132 ns in runs 13 and 14,
+  with the new placement. The repair stage repairs hold to a margin of
+  0.05 ns on the extracted database, so that margin is all the flow keeps.
+- The fix of run r16's crash rests on the diodes' names and the stack trace:
+  OpenROAD's antenna repair names a new diode `ANTENNA_<count + 1>`. The
+  OpenROAD source was not read; the names are now kept without gaps.
 - Two mutants survive the sign-off command's mutant check. The lane clock-gate
   enable stuck at 1 changes no output, so only `make lane-gating`, outside the
   sign-off bench (which may not reach inside the design), catches it, and the
@@ -131,11 +126,16 @@ and faults not applicable). A first release run failed `record`, because
 `runs/signoff.csv` still held run r09's figures (setup 1.38 against 0.40 ns);
 it passed once run r13's record was committed.
 
-Closed in this release: the antenna faults of the clock trunks, the trunk
+Closed in that release: the antenna faults of the clock trunks, the trunk
 spacing to the supply straps, the typical-corner clock slew, the SRAM output
 capacitance, the bench's reach into the design, and the lane clock-gating
-check with its planted failure. Open: the items under "Open and known
-weaknesses" above, none of which fails a check of the sign-off command.
+check with its planted failure.
+
+The flow changes after it (capture registers at the SRAM pins, no
+global-route diodes on the trunks) are signed off by run r17 but not
+released: no `--release` run was made at 1c77070, so the committed
+`runs/signoff.csv`, written by run r17's `--record`, has not been compared by
+a release run.
 
 To rebuild the database and the views from a clean checkout with the
 installed tools, run `make signoff NUM_CORES=8`; the database is
