@@ -53,6 +53,6 @@ route removed the same diode and renamed the last one into the gap:
    global_route_antenna: 1 diodes removed from the clock trunks
    global_route_antenna: ANTENNA_2700 renamed ANTENNA_1729
 
-It was stopped by hand at 17:05, early in detailed routing, to leave the
+It was stopped at 17:05, early in detailed routing, to leave the
 cores to run 17, the uninterrupted run of the same commit from a fresh clone.
 Run 16 gave no sign-off result.

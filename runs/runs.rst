@@ -37,6 +37,6 @@ between 48a5606 and 2afd600 (see its record). r12 and r13 ran from clean
 checkouts; r13 routed at 67230b4 and was resumed from the repair stage at
 e292892 (see its record). r14 to r17 ran from clean checkouts beside the
 locked files; r14, r15 and r17 each as one command. r16 crashed at
-f665950, was resumed at 1c77070 from global routing and stopped by hand
+f665950, was resumed at 1c77070 from global routing and stopped
 (see its record). r09's figures are sign-off's, extracted; its
 cells are placed cells with fill left out.
