@@ -251,6 +251,32 @@ lane-gating-bad:
 	  { echo "lane-gating-bad: the stuck enable was not reported"; exit 1; }
 	@echo "lane gating check failed the lane with its clock enable stuck at 1"
 
+# the same monitor on the final netlist, at zero delay with the kit's cell models
+.PHONY: lane-gating-netlist lane-gating-netlist-bad
+LANE_GATING_NETLIST ?= $(RESULTS)/6_final.v
+LANE_GATING_CELL = ^ *sky130_fd_sc_hd__sdlclkp_4 [^ ]*g_lane\[[0-9]+\]\.u_lane/u_gate/u_cell
+
+lane-gating-netlist:
+	@test -s $(LANE_GATING_NETLIST) || { echo "lane-gating-netlist: no netlist at $(LANE_GATING_NETLIST)"; exit 1; }
+	LANE_GATING_DIR=build/lane_gating_netlist LANE_GATING_NETLIST=$(LANE_GATING_NETLIST) LANE_GATING_JOBS=$(NUM_CORES) \
+	  scripts/lane_gating_sim.sh
+
+# the check must fail on a copy of the netlist whose lane clock-gate cells have
+# their enable pin tied to 1 (the basic run alone, which shows it)
+lane-gating-netlist-bad:
+	@test -s $(LANE_GATING_NETLIST) || { echo "lane-gating-netlist-bad: no netlist at $(LANE_GATING_NETLIST)"; exit 1; }
+	@rm -rf build/lane_gating_netlist_bad && mkdir -p build/lane_gating_netlist_bad
+	sed -E '\|$(LANE_GATING_CELL)| s/\.GATE\([^)]*\)/.GATE(1'"'"'b1)/' $(LANE_GATING_NETLIST) \
+	  > build/lane_gating_netlist_bad/6_final.v
+	@test "$$(grep -E '$(LANE_GATING_CELL)' build/lane_gating_netlist_bad/6_final.v | grep -c "\.GATE(1'b1)")" = \
+	  "$$(grep -cE '$(LANE_GATING_CELL)' $(LANE_GATING_NETLIST))" || { echo "lane-gating-netlist-bad: the enables were not planted"; exit 1; }
+	@! LANE_GATING_DIR=build/lane_gating_netlist_bad LANE_GATING_NETLIST=build/lane_gating_netlist_bad/6_final.v \
+	  LANE_GATING_JOBS=$(NUM_CORES) LANE_GATING_RUNS=basic scripts/lane_gating_sim.sh > build/lane_gating_netlist_bad/check.log 2>&1
+	@cat build/lane_gating_netlist_bad/check.log
+	@grep -q 'FAIL lane [0-9] clock enable is 1 while the lane is idle' build/lane_gating_netlist_bad/check.log || \
+	  { echo "lane-gating-netlist-bad: the stuck enable was not reported"; exit 1; }
+	@echo "lane gating check failed the netlist with its lane clock enables tied to 1"
+
 .PHONY: mutant-proof mutant-proof-bad
 mutant-proof:
 	$(MUTANT_PROOF) --mutation setup_bit1 --expect pass --out $(MUTANT_PROOF_DIR)/setup_bit1

@@ -197,8 +197,9 @@ run that showed it, the fix and the run that shows the fix.
      - A lane clock gate's enable stuck at 1 survived every run, because it
        changes no output (r09).
      - A monitor of the gate cells in a bench build of its own
-       (``make lane-gating``).
-     - ``make lane-gating-bad``
+       (``make lane-gating``), on the RTL and on the final netlist
+       (``make lane-gating-netlist``).
+     - ``make lane-gating-bad``, ``make lane-gating-netlist-bad``
      - closed; the sign-off mutant check still lists it
    * - L9
      - A diode from the antenna repair after detailed routing abutted a
@@ -222,3 +223,18 @@ run that showed it, the fix and the run that shows the fix.
        the output's pin after global placement.
      - signoff ``slack``: +1.58 ns (r15)
      - closed in r15
+   * - L12
+     - The abstract had no antenna figures on its pins, so a chip router could
+       not count the block's side of a net joined at a pin (hand-off of r17).
+     - Gate, diffusion, metal, side-wall and cut areas of each pin's net,
+       read off the final database into the abstract.
+     - ``make handoff`` (``scripts/check_lef.py`` and its planted failure)
+     - closed; tried on run r13's database
+   * - L13
+     - ``write_sdc`` merged the grade's equal cell and net early derates into
+       one derate without a type, which a reader also applies to timing
+       checks (hand-off of r17).
+     - The hand-off SDC writer puts the grade's typed derates in its place;
+       each mode's SDC is timed against the project's constraints.
+     - ``make handoff`` (SDC timing check and its planted failure)
+     - closed; tried on run r13's database

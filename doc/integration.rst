@@ -263,8 +263,8 @@ Hand-off views
 view                  content                                   use
 ====================  ========================================  =======================================================
 GDS                   the full layout, SRAMs included           merged into the chip's layout for DRC and LVS
-LEF                   bounding box, pins, obstructions cut to   placement and routing of the chip
-                      the notch
+LEF                   bounding box, pins with their antenna     placement and routing of the chip, antenna checks at
+                      figures, obstructions cut to the notch    the block's pins
 Liberty, per corner   port timing at ss_100C_1v60,              chip timing with the block as one cell
                       tt_025C_1v80 and ff_n40C_1v95
 netlist               gate-level Verilog with scan, and a       flat timing and gate-level simulation; the second
@@ -284,6 +284,49 @@ ports must match the abstract's, and the netlist with the kit's cell and SRAM
 views, linked, with the SPEF of every corner and each mode's SDC. Any error or
 unexpected warning stops it.
 
+Antenna figures of the pins
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each signal pin of the abstract carries the LEF 5.8 antenna figures of its net
+inside the block, so that your router can count the block's side of a net that
+it joins at the pin:
+
+- ``ANTENNAGATEAREA`` on every input: the gate area of every cell input on the
+  pin's net, summed from the ``ANTENNAGATEAREA`` of each cell pin as the kit's
+  cell LEF gives it in the database. An input mostly meets one input buffer
+  (``spec_ready``: 0.159 um2, one buf_2, on run r13's database).
+- ``ANTENNADIFFAREA`` on every output: the diffusion area of the cell that
+  drives it, from the kit's cell LEF. On an input it is the diffusion of an
+  antenna diode on the pin's net, where the block has one (``core_clk`` on
+  run r13's database).
+- ``ANTENNAPARTIALMETALAREA`` and ``ANTENNAPARTIALMETALSIDEAREA``, with
+  ``LAYER``, for every layer on which the net has metal: the area and side-wall
+  area of the block's own wires, via landings and pin shape on that net, merged
+  on the layer. The side-wall area is the merged outline's perimeter times the
+  layer's thickness in the technology LEF; sky130's metal antenna ratios are
+  side-area ratios. li1 appears where the net's vias land on a cell pin.
+- ``ANTENNAPARTIALCUTAREA``, with ``LAYER``, for every cut layer: the merged
+  cut area of the net's vias.
+
+``flow/scripts/handoff_design.py`` reads them off the final database when it
+writes the abstract. It stops where a driver on a pin's net has no diffusion
+area or a load has neither gate nor diffusion area in its LEF, so no pin gets a
+figure that leaves a cell out. ``scripts/check_lef.py`` fails where a signal pin
+lacks the metal, side-wall or cut area by layer, where an input has no gate
+area or an output no diffusion area, and where any figure is zero; ``make
+handoff`` shows it failing on a copy of the abstract with the figures of
+``spec_ready`` removed. The read-back of the abstract into OpenROAD reports how
+many pins it took a gate-area model from (44 of 95 on run r13's database).
+
+What the figures leave out: each is the whole net inside the block, not the
+part that a given layer joins during manufacture, so a checker that counts
+layer by layer sees no less metal than there is. The abstract gives no
+cumulative ratios (``ANTENNAMAXAREACAR`` and the like) and only sky130's one
+oxide model. The antenna rule inside the block is the block's own and is signed
+off on its GDS (signoff ``antenna``). No chip-level router or antenna checker
+was run against the abstract here, so how a given tool adds these figures to
+its own count was not tried.
+
 Derates in the timing views
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -295,13 +338,28 @@ from the library name, while the path from ``core_clk`` to ``spec_valid`` in the
 same session was 5.60 ns with the derates and 5.13 ns without.
 
 The mode SDC files do carry the grade, with its derates and transition limits
-as resolved at the slow corner. The SRAMs therefore carry the slow corner's
-derate (1.984 late, 0.90 early) in both files. To time the block flat at the
-typical or fast corner, source ``grade/long_life.tcl`` after the mode's SDC with
-``SIGNOFF_CORNER`` set to that corner (tt_025C_1v80 or ff_n40C_1v95), which sets
-the SRAMs' derate for it (0.61 early at the fast corner). The script stops with
-an error where it finds no SRAM instance, so source it only where the SRAMs are
-visible.
+as resolved at the slow corner. Each derate has its type as the grade sets it:
+``-cell_delay`` and ``-net_delay``, 1.092 and 1.05 late and 0.95 early, and no
+derate of timing checks. (``write_sdc`` merges the equal early derates of cells
+and nets into one line without a type, which a reader also applies to timing
+checks; ``flow/scripts/handoff_sdc.tcl`` puts the grade's own lines in its place
+and stops on any other derate without a type.) The SRAMs carry the slow
+corner's derate (1.984 late, 0.90 early) in both files. To time the block flat
+at the typical or fast corner, source ``grade/long_life.tcl`` after the mode's
+SDC with ``SIGNOFF_CORNER`` set to that corner (tt_025C_1v80 or ff_n40C_1v95),
+which sets the SRAMs' derate for it (0.61 early at the fast corner). The script
+stops with an error where it finds no SRAM instance, so source it only where
+the SRAMs are visible.
+
+``make handoff`` times each mode's SDC against the project's own constraints
+and grade on the final netlist: with the slow corner's SPEF, and with the fast
+corner's SPEF and ``grade/long_life.tcl`` sourced after the SDC as above. For
+every capture clock and for the paths that start at each SRAM, the worst setup
+and hold slack must agree within 1 ps (``sdc_timing/compare.log``). On run
+r13's database they did in both modes at both corners, the largest difference
+0.4 ps (``ring_clk`` setup at the fast corner, where the project's constraints
+pick their reference register at that corner). The step fails on a copy of the
+func SDC without its SRAM derates. The typical corner was not compared.
 
 Where you time the block by its Liberty models, derate the block's instance
 by 1.092 late and 0.95 early with ``set_timing_derate -cell_delay``. That covers
@@ -335,8 +393,6 @@ What the views leave out
   with ``ofdr_engine_shift.sdc``.
 - ``VPWR`` and ``VGND`` appear in the models as plain inputs with no capacitance,
   not as supply pins.
-- The abstract has no antenna figures, so your antenna check can't see the
-  block's pins. Check antennas on the merged GDS.
 - The SDC files time the block alone. Their port delays refer to the clock
   arrival at a register inside the block (``-reference_pin``), which a chip SDC
   can't name through the Liberty model, and they keep the block's own driving

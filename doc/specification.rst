@@ -752,7 +752,13 @@ start-up or a bank hand-over until the next record is complete, and within
 each job it must be enabled for between 4,096 and 4,112 cycles for every pass
 in which it has a bin. A run fails if it finds other than one gate cell per
 lane. ``make lane-gating-bad`` plants every lane's enable stuck at 1 in a copy
-of the RTL and passes only when the check fails. The mutant check of the
+of the RTL and passes only when the check fails. ``make lane-gating-netlist``
+runs the same bench build and monitor on the final netlist at zero delay, with
+the kit's functional cell models: the monitor binds to the clock-gate cells and
+takes each one's lane from its instance name, and the run first requires one
+such cell named after each lane in the netlist. ``make
+lane-gating-netlist-bad`` ties the ``GATE`` pin of every lane's clock-gate cell
+to 1 in a copy of the netlist and passes only when the check fails. The mutant check of the
 sign-off command cannot see the enables, so a lane clock gate's enable stuck
 at 1 stays a survivor there.
 

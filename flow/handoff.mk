@@ -2,7 +2,7 @@
 
 .PHONY: four-state four-state-final four-state-bad handoff handoff-gds handoff-design handoff-corners \
   handoff-sdc handoff-grade handoff-manifest handoff-clocks handoff-readback handoff-readback-bad handoff-lef handoff-lef-bad \
-  signoff
+  handoff-sdc-timing handoff-sdc-timing-bad signoff
 
 # four-state simulation of the synthesized and the final netlist
 four-state:
@@ -28,7 +28,7 @@ HANDOFF_MODES = func shift
 HANDOFF_SRAM_LIBS = build/views/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib \
   build/views/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib
 HANDOFF_ENV = FINAL_ODB=$(FINAL_ODB) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_SDC=$(SDC) \
-  HANDOFF_SRAM_LIBS="$(HANDOFF_SRAM_LIBS)"
+  HANDOFF_SRAM_LIBS="$(HANDOFF_SRAM_LIBS)" HANDOFF_TECH_LEF=$(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef
 HANDOFF_OPENROAD = openroad -threads $(NUM_CORES) -no_init -no_splash -exit
 
 # The kit's calibre-derived extraction rules: maximum RC at the slow corner,
@@ -49,7 +49,8 @@ handoff:
 	@for view in $(HANDOFF_VIEWS) $(HANDOFF_GRADE); do \
 	  test -s $(HANDOFF_DIR)/$$view || { echo "handoff: $$view is missing or empty"; exit 1; }; \
 	done
-	$(MAKE) --no-print-directory handoff-lef handoff-lef-bad handoff-readback handoff-readback-bad handoff-clocks
+	$(MAKE) --no-print-directory handoff-lef handoff-lef-bad handoff-readback handoff-readback-bad handoff-clocks \
+	  handoff-sdc-timing handoff-sdc-timing-bad
 	$(MAKE) --no-print-directory handoff-manifest
 
 # list the views, the database they came from and how to time with them
@@ -63,11 +64,20 @@ handoff-manifest:
 	  echo "The abstract passed scripts/check_lef.py (logs/check_lef.log), and every view read back into"; \
 	  echo "OpenROAD (logs/readback_*.log). Clock insertion delay and skew per corner are in clocks_<corner>.rpt."; \
 	  echo; \
+	  echo "Antenna figures: each signal pin of the abstract carries the gate area (inputs) or the driver's"; \
+	  echo "diffusion area (outputs) of its net inside the block, summed from the kit's cell LEF, any diode's"; \
+	  echo "diffusion, and the block's own metal, side and cut area on that net by layer."; \
+	  echo; \
+	  echo "Each mode's SDC timed the final netlist as the project's constraints and grade do, at ss_100C_1v60"; \
+	  echo "and at ff_n40C_1v95 with the grade sourced after it: the same worst setup and hold slack for each"; \
+	  echo "capture clock and for the paths from each SRAM, within 1 ps (sdc_timing/compare.log)."; \
+	  echo; \
 	  echo "Derates: the Liberty models hold none of the long-life grade's derates. write_timing_model leaves"; \
 	  echo "set_timing_derate out, so every arc is the corner's figure without the cell, net and SRAM derates."; \
 	  echo "Where you time with the models, derate the block's instance by 1.092 late and 0.95 early"; \
 	  echo "(set_timing_derate -cell_delay) and meet the port budgets, which the block signs off with the grade."; \
-	  echo "The mode SDC files hold the grade as resolved at the slow corner, SRAM derates included. For flat"; \
+	  echo "The mode SDC files hold the grade as resolved at the slow corner, SRAM derates included, each"; \
+	  echo "derate with its type (-cell_delay or -net_delay) as the grade sets it. For flat"; \
 	  echo "timing at another corner, source grade/long_life.tcl after the SDC with SIGNOFF_CORNER set to it."; \
 	  echo; \
 	  echo "grade/long_life.tcl is the generated grade that the SDC sources. grade/make_grade.py is its generator,"; \
@@ -125,9 +135,11 @@ handoff-lef-bad:
 	@! $(PYTHON) scripts/check_lef.py $(HANDOFF_BAD_DIR)/lef/ofdr_engine.lef > $(HANDOFF_BAD_DIR)/lef/check_lef.log
 	@cat $(HANDOFF_BAD_DIR)/lef/check_lef.log
 	@grep -q '^check_lef: FAIL pin spec_valid is on west, planned south' $(HANDOFF_BAD_DIR)/lef/check_lef.log && \
-	  grep -q '^check_lef: FAIL straps at .* apart, not ' $(HANDOFF_BAD_DIR)/lef/check_lef.log || \
+	  grep -q '^check_lef: FAIL straps at .* apart, not ' $(HANDOFF_BAD_DIR)/lef/check_lef.log && \
+	  grep -q '^check_lef: FAIL input pin spec_ready has no ANTENNAGATEAREA' $(HANDOFF_BAD_DIR)/lef/check_lef.log && \
+	  grep -q '^check_lef: FAIL pin spec_ready has no ANTENNAPARTIALMETALAREA' $(HANDOFF_BAD_DIR)/lef/check_lef.log || \
 	  { echo "LEF check missed a planted fault"; exit 1; }
-	@echo "LEF check failed the abstract with a moved pin and an off-pitch strap, as it must"
+	@echo "LEF check failed the abstract with a moved pin, an off-pitch strap and a pin without antenna figures, as it must"
 
 # Read the views back as the chip does: the block as a macro on the kit's
 # technology, and the netlist with its parasitics and each mode's constraints.
@@ -177,6 +189,56 @@ $(addprefix handoff-clocks-,$(HANDOFF_CORNERS)): handoff-clocks-%:
 	@test -s $(HANDOFF_DIR)/ofdr_engine_$*.spef || { echo "handoff: no parasitics for $* in $(HANDOFF_DIR)"; exit 1; }
 	$(HANDOFF_ENV) HANDOFF_CORNER=$* $(HANDOFF_OPENROAD) flow/scripts/handoff_clocks.tcl 2>&1 | \
 	  tee $(HANDOFF_DIR)/clocks_$*.rpt
+
+# Each mode's hand-off SDC must time the final netlist as the project's own
+# constraints and grade do: the same worst setup and hold slack for each
+# capture clock and for the paths from each SRAM, within 1 ps, at the slow
+# corner and at the fast one with the grade sourced after the SDC. One
+# session for each mode, corner and constraint set.
+HANDOFF_TIMING_CORNERS = ss_100C_1v60 ff_n40C_1v95
+HANDOFF_TIMING_DIR = $(HANDOFF_DIR)/sdc_timing
+HANDOFF_TIMING_JOBS ?= 4
+HANDOFF_TIMING_RUNS = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_TIMING_CORNERS),\
+  $(mode)-$(corner)-project $(mode)-$(corner)-handoff))
+HANDOFF_TIMING = $(HANDOFF_ENV) openroad -threads 2 -no_init -no_splash -exit flow/scripts/handoff_sdc_timing.tcl
+HANDOFF_COMPARE = $(PYTHON) scripts/compare_sdc_timing.py
+
+handoff-sdc-timing:
+	@rm -rf $(HANDOFF_TIMING_DIR) && mkdir -p $(HANDOFF_TIMING_DIR)
+	@$(MAKE) --no-print-directory -j $(HANDOFF_TIMING_JOBS) $(addprefix handoff-timing-,$(HANDOFF_TIMING_RUNS))
+	@status=0; for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_TIMING_CORNERS); do \
+	  $(HANDOFF_COMPARE) "$$mode at $$corner" $(HANDOFF_TIMING_DIR)/$$mode-$$corner-project.txt \
+	    $(HANDOFF_TIMING_DIR)/$$mode-$$corner-handoff.txt || status=1; \
+	done; done 2>&1 | tee $(HANDOFF_TIMING_DIR)/compare.log; \
+	! grep -q '^sdc timing: FAIL' $(HANDOFF_TIMING_DIR)/compare.log && \
+	  test "$$(grep -c '^sdc timing: PASS' $(HANDOFF_TIMING_DIR)/compare.log)" = \
+	    $(words $(HANDOFF_MODES) $(HANDOFF_MODES)) || { echo "handoff: an SDC did not time as the project's constraints"; exit 1; }
+
+.PHONY: $(addprefix handoff-timing-,$(HANDOFF_TIMING_RUNS))
+$(addprefix handoff-timing-,$(HANDOFF_TIMING_RUNS)): handoff-timing-%:
+	@set -- $(subst -, ,$*); \
+	if [ $$3 = handoff ]; then sdc="HANDOFF_TIMING_SDC=$(HANDOFF_DIR)/ofdr_engine_$$1.sdc"; else sdc=; fi; \
+	env $$sdc HANDOFF_MODE=$$1 HANDOFF_CORNER=$$2 HANDOFF_TIMING_OUT=$(HANDOFF_TIMING_DIR)/$*.txt \
+	  $(HANDOFF_TIMING) > $(HANDOFF_TIMING_DIR)/$*.log 2>&1 || { tail -5 $(HANDOFF_TIMING_DIR)/$*.log; exit 1; }; \
+	grep '^sdc timing:' $(HANDOFF_TIMING_DIR)/$*.log
+
+# the check must fail on the func SDC without its SRAM derates
+handoff-sdc-timing-bad:
+	@test -s $(HANDOFF_TIMING_DIR)/func-ss_100C_1v60-project.txt || { echo "handoff-sdc-timing-bad: run handoff-sdc-timing first"; exit 1; }
+	@rm -rf $(HANDOFF_BAD_DIR)/sdc_timing && mkdir -p $(HANDOFF_BAD_DIR)/sdc_timing
+	grep -v '^set_timing_derate .*u_sram/u_macro' $(HANDOFF_DIR)/ofdr_engine_func.sdc > $(HANDOFF_BAD_DIR)/sdc_timing/ofdr_engine_func.sdc || true
+	@test "$$(( $$(wc -l < $(HANDOFF_DIR)/ofdr_engine_func.sdc) - $$(wc -l < $(HANDOFF_BAD_DIR)/sdc_timing/ofdr_engine_func.sdc) ))" = 18 || \
+	  { echo "handoff-sdc-timing-bad: expected to remove the 18 SRAM derate lines"; exit 1; }
+	$(HANDOFF_ENV) HANDOFF_TIMING_SDC=$(HANDOFF_BAD_DIR)/sdc_timing/ofdr_engine_func.sdc HANDOFF_MODE=func \
+	  HANDOFF_CORNER=ss_100C_1v60 HANDOFF_TIMING_OUT=$(HANDOFF_BAD_DIR)/sdc_timing/func-ss_100C_1v60-handoff.txt \
+	  openroad -threads 2 -no_init -no_splash -exit flow/scripts/handoff_sdc_timing.tcl \
+	  > $(HANDOFF_BAD_DIR)/sdc_timing/session.log 2>&1
+	@! $(HANDOFF_COMPARE) "func at ss_100C_1v60 without SRAM derates" $(HANDOFF_TIMING_DIR)/func-ss_100C_1v60-project.txt \
+	  $(HANDOFF_BAD_DIR)/sdc_timing/func-ss_100C_1v60-handoff.txt > $(HANDOFF_BAD_DIR)/sdc_timing/compare.log
+	@cat $(HANDOFF_BAD_DIR)/sdc_timing/compare.log
+	@grep -q '^sdc timing: FAIL .*: setup from .*u_sram/u_macro: ' $(HANDOFF_BAD_DIR)/sdc_timing/compare.log || \
+	  { echo "handoff-sdc-timing-bad: the missing SRAM derates were not found"; exit 1; }
+	@echo "SDC timing check failed the func SDC without its SRAM derates, as it must"
 
 # the whole flow, the sign-off command, the project's own checks and the views
 signoff:

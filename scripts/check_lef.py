@@ -57,13 +57,22 @@ def read_lef(path):
         elif keyword == "SIZE":
             macro["size"] = (float(words[1]), float(words[3]))
         elif keyword == "PIN":
-            pin = {"use": "SIGNAL", "direction": None, "rects": []}
+            pin = {"use": "SIGNAL", "direction": None, "rects": [], "antenna": []}
             macro["pins"][words[1]] = pin
             section = "pin"
         elif keyword == "USE" and section == "pin":
             pin["use"] = words[1]
         elif keyword == "DIRECTION" and section == "pin":
             pin["direction"] = words[1]
+        elif keyword.startswith("ANTENNA") and section == "pin":
+            layers = words[3:] if len(words) == 4 and words[2] == "LAYER" else None
+            if len(words) not in (2, 4) or (len(words) == 4 and layers is None):
+                sys.exit(f"check_lef: {path}:{number}: unparsed antenna statement '{line}'")
+            try:
+                value = float(words[1])
+            except ValueError:
+                sys.exit(f"check_lef: {path}:{number}: unparsed antenna figure '{line}'")
+            pin["antenna"].append((keyword, value, layers[0] if layers else None))
         elif keyword == "OBS":
             section = "obs"
         elif keyword == "LAYER":
@@ -237,14 +246,49 @@ def check(path):
             if first is not None:
                 print(f"check_lef: {supply}: {count} straps {strap_width:g} um wide at y = {first:.2f} + {pitch:g} k um")
 
+    faults += antenna_faults(signals)
+
     for fault in faults:
         print(f"check_lef: FAIL {fault}")
     print(f"check_lef: {'FAIL' if faults else 'PASS'} {path} ({len(faults)} faults)")
     return not faults
 
 
+def antenna_faults(signals):
+    """Every signal pin carries its net's antenna figures: metal, side and cut
+    area by layer, gate area on an input and the driver's diffusion on an output."""
+    faults = []
+    counts = {"INPUT": 0, "OUTPUT": 0}
+    for name, pin in sorted(signals.items()):
+        figures = pin["antenna"]
+        kinds = {keyword for keyword, _, _ in figures}
+        for keyword, value, layer in figures:
+            if value <= 0:
+                faults.append(f"pin {name} has {keyword} {value:g}{' on ' + layer if layer else ''}")
+            if keyword.startswith("ANTENNAPARTIAL") and layer is None:
+                faults.append(f"pin {name} has {keyword} without a LAYER")
+        for keyword in ("ANTENNAPARTIALMETALAREA", "ANTENNAPARTIALMETALSIDEAREA", "ANTENNAPARTIALCUTAREA"):
+            if keyword not in kinds:
+                faults.append(f"pin {name} has no {keyword}")
+        metal = {layer for keyword, _, layer in figures if keyword == "ANTENNAPARTIALMETALAREA"}
+        side = {layer for keyword, _, layer in figures if keyword == "ANTENNAPARTIALMETALSIDEAREA"}
+        if metal != side:
+            faults.append(f"pin {name} has metal area on {sorted(metal)} but side area on {sorted(side)}")
+        needed = {"INPUT": "ANTENNAGATEAREA", "OUTPUT": "ANTENNADIFFAREA"}.get(pin["direction"])
+        if needed is None:
+            faults.append(f"pin {name} has direction {pin['direction']}, neither INPUT nor OUTPUT")
+        elif needed not in kinds:
+            faults.append(f"{pin['direction'].lower()} pin {name} has no {needed}")
+        else:
+            counts[pin["direction"]] += 1
+    print(f"check_lef: antenna figures: {counts['INPUT']} inputs with gate area, "
+          f"{counts['OUTPUT']} outputs with diffusion area, of {len(signals)} signal pins")
+    return faults
+
+
 def plant(source, target):
-    """Copy the abstract with spec_valid moved to the west edge and one VPWR strap 1 um off the pitch."""
+    """Copy the abstract with spec_valid moved to the west edge, one VPWR strap 1 um off the pitch and
+    spec_ready's antenna figures removed."""
     text = Path(source).read_text()
     pin = re.search(r"(PIN spec_valid\n.*?RECT +)([-0-9. ]+)( ;.*?END spec_valid)", text, re.S)
     strap = re.search(r"(PIN VPWR\n.*?RECT +)([-0-9. ]+)( ;)", text, re.S)
@@ -257,15 +301,21 @@ def plant(source, target):
     x0, y0, x1, y1 = (float(value) for value in strap.group(2).split())
     shifted = f"{x0:g} {y0 + 1:g} {x1:g} {y1 + 1:g}"
     text = text[:strap.start(2)] + shifted + text[strap.end(2):]
+    block = re.search(r"PIN spec_ready\n.*?END spec_ready\n", text, re.S)
+    stripped = re.sub(r"^ *ANTENNA[^\n]*\n", "", block.group(0), flags=re.M) if block else None
+    if not block or stripped == block.group(0):
+        sys.exit(f"check_lef: {source} has no antenna figures on spec_ready to remove")
+    text = text[:block.start()] + stripped + text[block.end():]
     Path(target).parent.mkdir(parents=True, exist_ok=True)
     Path(target).write_text(text)
-    print(f"check_lef: wrote {target} with spec_valid on the west edge and a VPWR strap 1 um off the pitch")
+    print(f"check_lef: wrote {target} with spec_valid on the west edge, a VPWR strap 1 um off the pitch "
+          f"and no antenna figures on spec_ready")
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("lef")
-    parser.add_argument("--plant", metavar="BAD_LEF", help="write a copy with two planted faults and stop")
+    parser.add_argument("--plant", metavar="BAD_LEF", help="write a copy with three planted faults and stop")
     args = parser.parse_args()
     if args.plant:
         plant(args.lef, args.plant)

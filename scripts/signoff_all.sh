@@ -58,7 +58,8 @@ fi
 # project checks and hand-off views
 export SCAN_STAGE=6_final
 for target in four-state four-state-final four-state-bad scan-sim scan-sim-bad clock-trunks clock-trunks-bad \
-  clock-slew clock-slew-bad utilization utilization-bad lane-gating lane-gating-bad mutant-proof mutant-proof-bad \
+  clock-slew clock-slew-bad utilization utilization-bad lane-gating lane-gating-bad lane-gating-netlist \
+  lane-gating-netlist-bad mutant-proof mutant-proof-bad \
   handoff; do
   if [ "$flow_passed" -eq 1 ]; then
     make_step "$target" NUM_CORES="$cores"

@@ -20,6 +20,18 @@ if {![dict size $lef_ports]} {
     error "readback: ofdr_engine.lef has no signal port"
 }
 
+# the reader keeps a gate-area model for each pin with ANTENNAGATEAREA
+set gated 0
+foreach term [$master getMTerms] {
+    if {[$term getSigType] ni {POWER GROUND} && [$term hasDefaultAntennaModel]} {
+        incr gated
+    }
+}
+puts "readback: ofdr_engine.lef: $gated pins with an antenna gate-area model"
+if {!$gated} {
+    error "readback: the reader took no antenna gate area from ofdr_engine.lef"
+}
+
 # compare every corner's model with the abstract
 foreach corner $::env(HANDOFF_CORNERS) {
     set library ofdr_engine_$corner

@@ -77,8 +77,8 @@ runs r04 and r17:
 | bench | 12 runs, all pass | 12 pass | r17 (signoff `bench`) |
 | coverage | 90% lines and branches | 100% lines, 99.0% branches | r17 (signoff `coverage`), in CI |
 | mutants | 26 of 30, 14 of 20 control | 28 of 30, 20 of 20 (the two survivors are listed below) | r17 (signoff `mutants`) |
-| lane clock gating | idle lanes gated | enables checked in basic and workload (`make lane-gating`); the stuck enable fails it | r17 |
-| hand-off views | GDS, LEF, netlists, Liberty and SPEF per corner, SDC per mode | written by `make handoff`, abstract checked, every view read back into OpenROAD | r17 |
+| lane clock gating | idle lanes gated | enables checked in basic and workload on the RTL (`make lane-gating`) and on the final netlist at zero delay (`make lane-gating-netlist`); the stuck enable fails both | RTL r17; netlist on run r13's database, in `make signoff` from the release run on |
+| hand-off views | GDS, LEF, netlists, Liberty and SPEF per corner, SDC per mode | written by `make handoff`, abstract checked with antenna figures on all 95 signal pins, typed derates in the SDCs, each mode's SDC timed against the project's constraints within 1 ps at ss and ff, every view read back into OpenROAD | r17; antenna figures and SDC timing on run r13's database |
 | sign-off, both modes | SIGNOFF PASS | SIGNOFF PASS (29 passed, lock included; frozen, rebuilt, levels, faults and record not applicable) | r17 at 1c77070 |
 | release | nothing open | SIGNOFF PASS with `--release` (30 passed) on run r13's database, release 1.0; not run at 1c77070 | r13, commit e292892 |
 
@@ -103,18 +103,50 @@ equal 1c77070's except the global-route step, which CI does not reach:
   OpenROAD's antenna repair names a new diode `ANTENNA_<count + 1>`. The
   OpenROAD source was not read; the names are now kept without gaps.
 - Two mutants survive the sign-off command's mutant check. The lane clock-gate
-  enable stuck at 1 changes no output, so only `make lane-gating`, outside the
-  sign-off bench (which may not reach inside the design), catches it, and the
-  gate-level runs do not check the enables. The engine_ctrl compare is proved
-  equivalent by `make mutant-proof`, which the sign-off command's own proof did
-  not decide.
+  enable stuck at 1 changes no output, so only `make lane-gating` and `make
+  lane-gating-netlist`, outside the sign-off bench (which may not reach inside
+  the design), catch it. The engine_ctrl compare is proved equivalent by `make
+  mutant-proof`, which the sign-off command's own proof did not decide.
 - The lane-gating check counts enabled cycles per job; a short dip of the
   enable inside a pass is left to the data checks.
-- The mode SDC files of the hand-off carry the early derate as one untyped
-  `set_timing_derate -early 0.95`, which may also apply to timing checks; this
-  was not tested. The abstract has no antenna figures.
+- The abstract's antenna figures total each pin's whole net inside the block;
+  no chip-level router or antenna checker was run against them. The SDC timing
+  check compares worst slacks per clock and per SRAM, not every path, and not
+  at the typical corner.
 - The slow_core bench run uses a 29.3 ns core period to show an early
   acknowledge that the synchronizer hides at 85 MHz.
+
+## Release 1.1
+
+Release 1.1 is the design of run r17 (commit 1c77070: setup +1.57 ns at
+ss_100C_1v60, hold +0.070 ns at ff_n40C_1v95, clock skew 0.42 ns), with three
+gaps of the hand-off closed. The RTL and the flow up to the final database are
+unchanged from 1c77070, so the release database must carry run r17's figures.
+
+Changes since release 1.0:
+
+- Capture registers beside their SRAM output pins after global placement
+  (setup +0.40 to +1.57 ns, clock skew 0.82 to 0.42 ns).
+- No global-route antenna diodes on the clock trunks, whose own pass repairs
+  them clear of the straps; the diodes' names are kept without gaps, after a
+  crash of the post-route repair on a reused name.
+- Antenna figures on every signal pin of the abstract: gate area on the
+  inputs, the driver's diffusion on the outputs, and the block's metal,
+  side-wall and cut area of the pin's net by layer, read off the final
+  database. `scripts/check_lef.py` fails a pin without them, and fails the
+  abstract with `spec_ready`'s figures removed.
+- Typed derates in the hand-off SDCs (`-cell_delay` and `-net_delay`, as the
+  grade sets them, in place of `write_sdc`'s merged untyped early derate), and
+  `make handoff` times each mode's SDC against the project's constraints and
+  grade at ss_100C_1v60 and ff_n40C_1v95 within 1 ps, failing on the func SDC
+  without its SRAM derates.
+- Lane clock gating checked on the final netlist (`make lane-gating-netlist`,
+  in `make signoff`), failing on the netlist with every lane's gate enable
+  tied to 1.
+
+The release run, a clean checkout of the release commit with `make signoff
+NUM_CORES=8` and `signoff run signoff/ofdr_engine.toml --release` on its
+database, is recorded in runs/runs.rst once made.
 
 ## Release 1.0
 
@@ -154,8 +186,9 @@ signoff/ofdr_engine.toml --record` (which renews `runs/signoff.csv`), then the
 project's own checks, each with its planted failure: the four-state
 simulations, the scan shift simulation of all 8 chains, the clock-trunk
 listing with the spacing to the supply straps, the clock slew at every corner
-and mode, utilization over the notched core, the lane clock-gating bench
-(`make lane-gating`) and the equivalence proof of a surviving mutant (`make
+and mode, utilization over the notched core, the lane clock-gating bench on
+the RTL and on the final netlist (`make lane-gating`, `make
+lane-gating-netlist`) and the equivalence proof of a surviving mutant (`make
 mutant-proof`). It ends with the hand-off views in `build/handoff` and a
 summary in `build/signoff_steps/summary.txt`, and fails if any step fails. Pin
 the thread count with `NUM_CORES` (the runs recorded here used 8). The IR feed
@@ -166,9 +199,11 @@ To build the hand-off views alone, run `make handoff` once the final database
 exists (`FINAL_ODB=` names another routed database). It writes the GDS, the
 LEF, both netlists, Liberty and SPEF for each corner, SDC for each mode and the
 grade scripts to `build/handoff` with a manifest. It then checks the abstract's
-pins and supply straps (`scripts/check_lef.py`), reads every view back into
-OpenROAD, and reports the clock insertion delay and skew at each corner. The
-views are build outputs and are not committed.
+pins, supply straps and antenna figures (`scripts/check_lef.py`), reads every
+view back into OpenROAD, reports the clock insertion delay and skew at each
+corner, and times each mode's SDC against the project's own constraints
+(`scripts/compare_sdc_timing.py`). The views are build outputs and are not
+committed.
 
 Tools the project needs, all used where they are installed: the `signoff`
 command (the project's sign-off; only SIGNOFF PASS is signed off),
