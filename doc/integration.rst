@@ -323,9 +323,16 @@ part that a given layer joins during manufacture, so a checker that counts
 layer by layer sees no less metal than there is. The abstract gives no
 cumulative ratios (``ANTENNAMAXAREACAR`` and the like) and only sky130's one
 oxide model. The antenna rule inside the block is the block's own and is signed
-off on its GDS (signoff ``antenna``). No chip-level router or antenna checker
-was run against the abstract here, so how a given tool adds these figures to
-its own count was not tried.
+off on its GDS (signoff ``antenna``).
+
+``make handoff`` also places the abstract in an empty top, joins a 2 mm met2
+wire to ``spec_ready`` from outside the outline and runs OpenROAD's antenna
+checker on that net (``scripts/antenna_top.py``). On run r13's database the
+checker read the pin's gate area (area ratio 1,761 = 280 um2 of wire over
+0.159 um2) and reported the side-area ratio violated (8,806 against 400). It
+did not add the pin's partial metal areas to the wire's: the ratios are the
+chip wire's alone. On the abstract without ``spec_ready``'s figures it found
+nothing, and the step fails there. No other router or checker was tried.
 
 Derates in the timing views
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

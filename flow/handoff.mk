@@ -2,7 +2,7 @@
 
 .PHONY: four-state four-state-final four-state-bad handoff handoff-gds handoff-design handoff-corners \
   handoff-sdc handoff-grade handoff-manifest handoff-clocks handoff-readback handoff-readback-bad handoff-lef handoff-lef-bad \
-  handoff-sdc-timing handoff-sdc-timing-bad signoff
+  handoff-sdc-timing handoff-sdc-timing-bad handoff-antenna-top handoff-antenna-top-bad signoff
 
 # four-state simulation of the synthesized and the final netlist
 four-state:
@@ -49,8 +49,8 @@ handoff:
 	@for view in $(HANDOFF_VIEWS) $(HANDOFF_GRADE); do \
 	  test -s $(HANDOFF_DIR)/$$view || { echo "handoff: $$view is missing or empty"; exit 1; }; \
 	done
-	$(MAKE) --no-print-directory handoff-lef handoff-lef-bad handoff-readback handoff-readback-bad handoff-clocks \
-	  handoff-sdc-timing handoff-sdc-timing-bad
+	$(MAKE) --no-print-directory handoff-lef handoff-lef-bad handoff-antenna-top handoff-antenna-top-bad \
+	  handoff-readback handoff-readback-bad handoff-clocks handoff-sdc-timing handoff-sdc-timing-bad
 	$(MAKE) --no-print-directory handoff-manifest
 
 # list the views, the database they came from and how to time with them
@@ -66,7 +66,8 @@ handoff-manifest:
 	  echo; \
 	  echo "Antenna figures: each signal pin of the abstract carries the gate area (inputs) or the driver's"; \
 	  echo "diffusion area (outputs) of its net inside the block, summed from the kit's cell LEF, any diode's"; \
-	  echo "diffusion, and the block's own metal, side and cut area on that net by layer."; \
+	  echo "diffusion, and the block's own metal, side and cut area on that net by layer. OpenROAD's antenna"; \
+	  echo "checker, run on a 2 mm met2 chip wire at spec_ready, counted the pin's gate area (logs/antenna_top.log)."; \
 	  echo; \
 	  echo "Each mode's SDC timed the final netlist as the project's constraints and grade do, at ss_100C_1v60"; \
 	  echo "and at ff_n40C_1v95 with the grade sourced after it: the same worst setup and hold slack for each"; \
@@ -140,6 +141,26 @@ handoff-lef-bad:
 	  grep -q '^check_lef: FAIL pin spec_ready has no ANTENNAPARTIALMETALAREA' $(HANDOFF_BAD_DIR)/lef/check_lef.log || \
 	  { echo "LEF check missed a planted fault"; exit 1; }
 	@echo "LEF check failed the abstract with a moved pin, an off-pitch strap and a pin without antenna figures, as it must"
+
+# A chip net at spec_ready, seen by OpenROAD's antenna checker: a 2 mm met2
+# wire to the pin must violate the side-area ratio against the gate area that
+# the abstract gives the pin.
+ANTENNA_TOP = openroad -threads 1 -no_init -no_splash -exit -python scripts/antenna_top.py
+
+handoff-antenna-top:
+	$(ANTENNA_TOP) --lef $(HANDOFF_DIR)/ofdr_engine.lef --report $(HANDOFF_DIR)/logs/antenna_top.rpt 2>&1 | \
+	  tee $(HANDOFF_DIR)/logs/antenna_top.log
+	@grep -q '^antenna_top: PASS' $(HANDOFF_DIR)/logs/antenna_top.log
+
+# the check must fail on the abstract whose spec_ready lost its figures
+handoff-antenna-top-bad:
+	@test -s $(HANDOFF_BAD_DIR)/lef/ofdr_engine.lef || { echo "handoff-antenna-top-bad: run handoff-lef-bad first"; exit 1; }
+	@! $(ANTENNA_TOP) --lef $(HANDOFF_BAD_DIR)/lef/ofdr_engine.lef --report $(HANDOFF_BAD_DIR)/lef/antenna_top.rpt \
+	  > $(HANDOFF_BAD_DIR)/lef/antenna_top.log 2>&1
+	@grep '^antenna_top:' $(HANDOFF_BAD_DIR)/lef/antenna_top.log
+	@grep -q '^antenna_top: FAIL the checker found no violation' $(HANDOFF_BAD_DIR)/lef/antenna_top.log || \
+	  { echo "handoff-antenna-top-bad: the checker's blindness was not reported"; exit 1; }
+	@echo "antenna check at the pin failed the abstract without spec_ready's figures, as it must"
 
 # Read the views back as the chip does: the block as a macro on the kit's
 # technology, and the netlist with its parasitics and each mode's constraints.

@@ -78,7 +78,7 @@ runs r04 and r17:
 | coverage | 90% lines and branches | 100% lines, 99.0% branches | r17 (signoff `coverage`), in CI |
 | mutants | 26 of 30, 14 of 20 control | 28 of 30, 20 of 20 (the two survivors are listed below) | r17 (signoff `mutants`) |
 | lane clock gating | idle lanes gated | enables checked in basic and workload on the RTL (`make lane-gating`) and on the final netlist at zero delay (`make lane-gating-netlist`); the stuck enable fails both | RTL r17; netlist on run r13's database, in `make signoff` from the release run on |
-| hand-off views | GDS, LEF, netlists, Liberty and SPEF per corner, SDC per mode | written by `make handoff`, abstract checked with antenna figures on all 95 signal pins, typed derates in the SDCs, each mode's SDC timed against the project's constraints within 1 ps at ss and ff, every view read back into OpenROAD | r17; antenna figures and SDC timing on run r13's database |
+| hand-off views | GDS, LEF, netlists, Liberty and SPEF per corner, SDC per mode | written by `make handoff`, abstract checked with antenna figures on all 95 signal pins (and OpenROAD's antenna checker at one pin), typed derates in the SDCs, each mode's SDC timed against the project's constraints within 1 ps at ss and ff, every view read back into OpenROAD | r17; antenna figures and SDC timing on run r13's database |
 | sign-off, both modes | SIGNOFF PASS | SIGNOFF PASS (29 passed, lock included; frozen, rebuilt, levels, faults and record not applicable) | r17 at 1c77070 |
 | release | nothing open | SIGNOFF PASS with `--release` (30 passed) on run r13's database, release 1.0; not run at 1c77070 | r13, commit e292892 |
 
@@ -109,10 +109,11 @@ equal 1c77070's except the global-route step, which CI does not reach:
   mutant-proof`, which the sign-off command's own proof did not decide.
 - The lane-gating check counts enabled cycles per job; a short dip of the
   enable inside a pass is left to the data checks.
-- The abstract's antenna figures total each pin's whole net inside the block;
-  no chip-level router or antenna checker was run against them. The SDC timing
-  check compares worst slacks per clock and per SRAM, not every path, and not
-  at the typical corner.
+- The abstract's antenna figures total each pin's whole net inside the block.
+  Only OpenROAD's antenna checker was run against them, on one pin
+  (`spec_ready`): it counted the gate area but not the partial metal areas.
+  The SDC timing check compares worst slacks per clock and per SRAM, not every
+  path, and not at the typical corner.
 - The slow_core bench run uses a 29.3 ns core period to show an early
   acknowledge that the synchronizer hides at 85 MHz.
 
@@ -134,7 +135,9 @@ Changes since release 1.0:
   inputs, the driver's diffusion on the outputs, and the block's metal,
   side-wall and cut area of the pin's net by layer, read off the final
   database. `scripts/check_lef.py` fails a pin without them, and fails the
-  abstract with `spec_ready`'s figures removed.
+  abstract with `spec_ready`'s figures removed; OpenROAD's antenna checker,
+  run on a 2 mm chip wire at `spec_ready`, sees the pin's gate through them
+  and nothing without them.
 - Typed derates in the hand-off SDCs (`-cell_delay` and `-net_delay`, as the
   grade sets them, in place of `write_sdc`'s merged untyped early derate), and
   `make handoff` times each mode's SDC against the project's constraints and
