@@ -229,7 +229,7 @@ run that showed it, the fix and the run that shows the fix.
      - Gate, diffusion, metal, side-wall and cut areas of each pin's net,
        read off the final database into the abstract.
      - ``make handoff`` (``scripts/check_lef.py`` and its planted failure)
-     - closed; tried on run r13's database
+     - closed; passes on run r18's database
    * - L13
      - ``write_sdc`` merged the grade's equal cell and net early derates into
        one derate without a type, which a reader also applies to timing
@@ -237,4 +237,15 @@ run that showed it, the fix and the run that shows the fix.
      - The hand-off SDC writer puts the grade's typed derates in its place;
        each mode's SDC is timed against the project's constraints.
      - ``make handoff`` (SDC timing check and its planted failure)
-     - closed; tried on run r13's database
+     - closed; passes on run r18's database
+   * - L14
+     - Each mode's hand-off SDC was resolved at the slow corner, while the
+       project's constraints pick the port budgets' reference register at
+       the mean clock arrival of the corner in use: at ff_n40C_1v95 the
+       hand-off SDC gave func setup of core_clk 11 ps worse than the
+       project's (r18, the SDC timing check).
+     - One hand-off SDC for each mode and corner, each resolved on its
+       corner's parasitics with the grade at that corner; the typical
+       corner is compared too.
+     - ``make handoff`` (SDC timing check, 6 comparisons)
+     - closed; passes on run r18's database

@@ -270,8 +270,8 @@ Liberty, per corner   port timing at ss_100C_1v60,              chip timing with
 netlist               gate-level Verilog with scan, and a       flat timing and gate-level simulation; the second
                       second one with every cell and supply     for LVS
 SPEF, per corner      extracted parasitics                      flat timing with the netlist
-SDC, per mode         the block's constraints in func and       flat timing of the block in each mode
-                      shift
+SDC, per mode and     the block's constraints in func and       flat timing of the block in each mode
+corner                shift, resolved at each corner
 grade scripts         the long-life grade and its generator     the same derates and limits in the chip's timing
 ====================  ========================================  =======================================================
 
@@ -294,11 +294,11 @@ it joins at the pin:
 - ``ANTENNAGATEAREA`` on every input: the gate area of every cell input on the
   pin's net, summed from the ``ANTENNAGATEAREA`` of each cell pin as the kit's
   cell LEF gives it in the database. An input mostly meets one input buffer
-  (``spec_ready``: 0.159 um2, one buf_2, on run r13's database).
+  (``spec_ready``: 0.159 um2, one buf_2, on run r18's database).
 - ``ANTENNADIFFAREA`` on every output: the diffusion area of the cell that
   drives it, from the kit's cell LEF. On an input it is the diffusion of an
   antenna diode on the pin's net, where the block has one (``core_clk`` on
-  run r13's database).
+  run r18's database).
 - ``ANTENNAPARTIALMETALAREA`` and ``ANTENNAPARTIALMETALSIDEAREA``, with
   ``LAYER``, for every layer on which the net has metal: the area and side-wall
   area of the block's own wires, via landings and pin shape on that net, merged
@@ -316,7 +316,7 @@ lacks the metal, side-wall or cut area by layer, where an input has no gate
 area or an output no diffusion area, and where any figure is zero; ``make
 handoff`` shows it failing on a copy of the abstract with the figures of
 ``spec_ready`` removed. The read-back of the abstract into OpenROAD reports how
-many pins it took a gate-area model from (44 of 95 on run r13's database).
+many pins it took a gate-area model from (44 of 95 on run r18's database).
 
 What the figures leave out: each is the whole net inside the block, not the
 part that a given layer joins during manufacture, so a checker that counts
@@ -327,7 +327,7 @@ off on its GDS (signoff ``antenna``).
 
 ``make handoff`` also places the abstract in an empty top, joins a 2 mm met2
 wire to ``spec_ready`` from outside the outline and runs OpenROAD's antenna
-checker on that net (``scripts/antenna_top.py``). On run r13's database the
+checker on that net (``scripts/antenna_top.py``). On run r18's database the
 checker read the pin's gate area (area ratio 1,761 = 280 um2 of wire over
 0.159 um2) and reported the side-area ratio violated (8,806 against 400). It
 did not add the pin's partial metal areas to the wire's: the ratios are the
@@ -344,29 +344,38 @@ the grade's derates set and one after they were removed, were identical apart
 from the library name, while the path from ``core_clk`` to ``spec_valid`` in the
 same session was 5.60 ns with the derates and 5.13 ns without.
 
-The mode SDC files do carry the grade, with its derates and transition limits
-as resolved at the slow corner. Each derate has its type as the grade sets it:
+There is one SDC for each mode and corner: ``ofdr_engine_func.sdc`` and
+``ofdr_engine_shift.sdc`` at ss_100C_1v60, and ``ofdr_engine_<mode>_<corner>.sdc``
+at tt_025C_1v80 and ff_n40C_1v95. Each was written from a session with only its
+corner loaded, on that corner's parasitics, because two things in the project's
+constraints depend on the corner: the port delays refer to the register at the
+mean clock arrival of that corner (``-reference_pin``), and the grade gives the
+SRAMs a derate for each corner. Time each corner with its own SDC, and source
+nothing after it.
+
+Each SDC carries the grade, with its derates and transition limits as resolved
+at its corner. Each derate has its type as the grade sets it:
 ``-cell_delay`` and ``-net_delay``, 1.092 and 1.05 late and 0.95 early, and no
 derate of timing checks. (``write_sdc`` merges the equal early derates of cells
 and nets into one line without a type, which a reader also applies to timing
 checks; ``flow/scripts/handoff_sdc.tcl`` puts the grade's own lines in its place
-and stops on any other derate without a type.) The SRAMs carry the slow
-corner's derate (1.984 late, 0.90 early) in both files. To time the block flat
-at the typical or fast corner, source ``grade/long_life.tcl`` after the mode's
-SDC with ``SIGNOFF_CORNER`` set to that corner (tt_025C_1v80 or ff_n40C_1v95),
-which sets the SRAMs' derate for it (0.61 early at the fast corner). The script
-stops with an error where it finds no SRAM instance, so source it only where
-the SRAMs are visible.
+and stops on any other derate without a type.) The SRAMs carry 1.984 late and
+0.90 early at the slow corner, 1.144 and 0.90 at the typical one, and 1.144 and
+0.61 at the fast one.
 
-``make handoff`` times each mode's SDC against the project's own constraints
-and grade on the final netlist: with the slow corner's SPEF, and with the fast
-corner's SPEF and ``grade/long_life.tcl`` sourced after the SDC as above. For
-every capture clock and for the paths that start at each SRAM, the worst setup
-and hold slack must agree within 1 ps (``sdc_timing/compare.log``). On run
-r13's database they did in both modes at both corners, the largest difference
-0.4 ps (``ring_clk`` setup at the fast corner, where the project's constraints
-pick their reference register at that corner). The step fails on a copy of the
-func SDC without its SRAM derates. The typical corner was not compared.
+``make handoff`` times each SDC against the project's own constraints and
+grade on the final netlist, with its corner's SPEF, one session for each mode,
+corner and constraint set. For every capture clock and for the paths that start
+at each SRAM, the worst setup and hold slack must agree within 1 ps
+(``sdc_timing/compare.log``). With one SDC per mode resolved at the slow corner
+and the grade sourced after it, run r18 found func setup of ``core_clk`` at the
+fast corner 11 ps worse under the hand-off SDC (+4.2416 against +4.2526 ns):
+the register at the mean clock arrival is ``u_gauge_unit/u_fft/u_butterfly``'s
+``term_imag[16]`` at the slow corner and a lane register at the fast one, so
+the port budgets counted from another clock arrival. With one SDC per corner,
+all 6 comparisons agreed on run r18's database with no difference at the
+reports' 0.1 ps. The step fails on a copy of the func SDC at the slow corner
+without its SRAM derates.
 
 Where you time the block by its Liberty models, derate the block's instance
 by 1.092 late and 0.95 early with ``set_timing_derate -cell_delay``. That covers
@@ -404,7 +413,7 @@ What the views leave out
   arrival at a register inside the block (``-reference_pin``), which a chip SDC
   can't name through the Liberty model, and they keep the block's own driving
   cells and output loads. Take the budgets from the table above for your own
-  constraints. Each was resolved on the slow corner's tree.
+  constraints. Each was resolved on its own corner's tree.
 - ``ofdr_engine.v`` leaves out fill, tap and decap cells, and keeps the antenna
   diodes, whose pins the SPEF loads. ``ofdr_engine.pwr.v`` has every cell.
 - The block's LVS (run r17) treated the SRAMs as black boxes.

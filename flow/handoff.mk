@@ -38,9 +38,12 @@ RCX_RULES_ss_100C_1v60 = $(RCX_DIR)/rules.openrcx.sky130A.max.calibre
 RCX_RULES_tt_025C_1v80 = $(RCX_DIR)/rules.openrcx.sky130A.nom.calibre
 RCX_RULES_ff_n40C_1v95 = $(RCX_DIR)/rules.openrcx.sky130A.min.calibre
 
+# One SDC for each mode and corner, each resolved on its corner's tree: the
+# slow corner's keeps the plain mode name.
+HANDOFF_SDC_NAME = ofdr_engine_$(1)$(if $(filter ss_100C_1v60,$(2)),,_$(2)).sdc
+HANDOFF_SDCS = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(call HANDOFF_SDC_NAME,$(mode),$(corner))))
 HANDOFF_VIEWS = ofdr_engine.gds ofdr_engine.lef ofdr_engine.v ofdr_engine.pwr.v \
-  $(foreach corner,$(HANDOFF_CORNERS),ofdr_engine_$(corner).lib ofdr_engine_$(corner).spef) \
-  $(foreach mode,$(HANDOFF_MODES),ofdr_engine_$(mode).sdc)
+  $(foreach corner,$(HANDOFF_CORNERS),ofdr_engine_$(corner).lib ofdr_engine_$(corner).spef) $(HANDOFF_SDCS)
 
 handoff:
 	@test -s $(FINAL_ODB) || { echo "handoff: no database at $(FINAL_ODB)"; exit 1; }
@@ -69,19 +72,21 @@ handoff-manifest:
 	  echo "diffusion, and the block's own metal, side and cut area on that net by layer. OpenROAD's antenna"; \
 	  echo "checker, run on a 2 mm met2 chip wire at spec_ready, counted the pin's gate area (logs/antenna_top.log)."; \
 	  echo; \
-	  echo "Each mode's SDC timed the final netlist as the project's constraints and grade do, at ss_100C_1v60"; \
-	  echo "and at ff_n40C_1v95 with the grade sourced after it: the same worst setup and hold slack for each"; \
-	  echo "capture clock and for the paths from each SRAM, within 1 ps (sdc_timing/compare.log)."; \
+	  echo "Each SDC timed the final netlist at its corner as the project's constraints and grade do: the same"; \
+	  echo "worst setup and hold slack for each capture clock and for the paths from each SRAM, within 1 ps"; \
+	  echo "(sdc_timing/compare.log)."; \
 	  echo; \
 	  echo "Derates: the Liberty models hold none of the long-life grade's derates. write_timing_model leaves"; \
 	  echo "set_timing_derate out, so every arc is the corner's figure without the cell, net and SRAM derates."; \
 	  echo "Where you time with the models, derate the block's instance by 1.092 late and 0.95 early"; \
 	  echo "(set_timing_derate -cell_delay) and meet the port budgets, which the block signs off with the grade."; \
-	  echo "The mode SDC files hold the grade as resolved at the slow corner, SRAM derates included, each"; \
-	  echo "derate with its type (-cell_delay or -net_delay) as the grade sets it. For flat"; \
-	  echo "timing at another corner, source grade/long_life.tcl after the SDC with SIGNOFF_CORNER set to it."; \
+	  echo "There is one SDC for each mode and corner: ofdr_engine_<mode>.sdc at ss_100C_1v60 and"; \
+	  echo "ofdr_engine_<mode>_<corner>.sdc at the others. Each was resolved on its corner's tree: its port"; \
+	  echo "delays refer to the register at that corner's mean clock arrival, and it holds the grade as"; \
+	  echo "resolved at that corner, SRAM derates included, each derate with its type (-cell_delay or"; \
+	  echo "-net_delay) as the grade sets it. Time each corner with its own SDC."; \
 	  echo; \
-	  echo "grade/long_life.tcl is the generated grade that the SDC sources. grade/make_grade.py is its generator,"; \
+	  echo "grade/long_life.tcl is the generated grade that the project's SDC sources. grade/make_grade.py is its generator,"; \
 	  echo "which reads the kit's Liberty and the SRAM list in the block's design.json."; \
 	  echo; \
 	  echo "Timing that rests on the SRAMs' typical-only Liberty is an estimate."; \
@@ -106,14 +111,22 @@ $(addprefix handoff-corner-,$(HANDOFF_CORNERS)): handoff-corner-%: views
 	$(HANDOFF_ENV) HANDOFF_CORNER=$* HANDOFF_RCX_RULES=$(RCX_RULES_$*) \
 	  $(HANDOFF_OPENROAD) flow/scripts/handoff_corner.tcl 2>&1 | tee $(HANDOFF_DIR)/logs/$*.log
 
-# constraints of each mode, resolved on the slow corner's parasitics
-handoff-sdc: handoff-corner-ss_100C_1v60
-	@for mode in $(HANDOFF_MODES); do \
-	  echo "handoff: $$mode constraints"; \
-	  $(HANDOFF_ENV) HANDOFF_MODE=$$mode HANDOFF_SPEF=$(HANDOFF_DIR)/ofdr_engine_ss_100C_1v60.spef \
-	    HANDOFF_SDC_OUT=$(HANDOFF_DIR)/ofdr_engine_$$mode.sdc \
-	    $(HANDOFF_OPENROAD) flow/scripts/handoff_sdc.tcl 2>&1 | tee $(HANDOFF_DIR)/logs/sdc_$$mode.log; \
-	done
+# constraints of each mode at each corner, resolved on that corner's
+# parasitics, since the port budgets refer to the register at the mean clock
+# arrival of the corner and the grade's SRAM derate depends on it
+handoff-sdc: $(foreach mode,$(HANDOFF_MODES),$(addprefix handoff-sdc-$(mode)-,$(HANDOFF_CORNERS)))
+
+HANDOFF_SDC_RUNS = $(foreach mode,$(HANDOFF_MODES),$(addprefix handoff-sdc-$(mode)-,$(HANDOFF_CORNERS)))
+.PHONY: $(HANDOFF_SDC_RUNS)
+$(HANDOFF_SDC_RUNS): handoff-sdc-%: handoff-corners
+	@set -- $(subst -, ,$*); \
+	if [ $$2 = ss_100C_1v60 ]; then name=ofdr_engine_$$1.sdc; else name=ofdr_engine_$$1_$$2.sdc; fi; \
+	echo "handoff: $$1 constraints at $$2 in $$name"; \
+	$(HANDOFF_ENV) HANDOFF_MODE=$$1 HANDOFF_CORNER=$$2 HANDOFF_SPEF=$(HANDOFF_DIR)/ofdr_engine_$$2.spef \
+	  HANDOFF_SDC_OUT=$(HANDOFF_DIR)/$$name \
+	  $(HANDOFF_OPENROAD) flow/scripts/handoff_sdc.tcl > $(HANDOFF_DIR)/logs/sdc_$*.log 2>&1 || \
+	  { tail -5 $(HANDOFF_DIR)/logs/sdc_$*.log; exit 1; }; \
+	grep '^handoff:' $(HANDOFF_DIR)/logs/sdc_$*.log
 
 # grade scripts, as the chip reuses them
 HANDOFF_GRADE = $(addprefix grade/,$(notdir $(wildcard flow/grade/*.tcl flow/grade/*.py)))
@@ -211,12 +224,11 @@ $(addprefix handoff-clocks-,$(HANDOFF_CORNERS)): handoff-clocks-%:
 	$(HANDOFF_ENV) HANDOFF_CORNER=$* $(HANDOFF_OPENROAD) flow/scripts/handoff_clocks.tcl 2>&1 | \
 	  tee $(HANDOFF_DIR)/clocks_$*.rpt
 
-# Each mode's hand-off SDC must time the final netlist as the project's own
-# constraints and grade do: the same worst setup and hold slack for each
-# capture clock and for the paths from each SRAM, within 1 ps, at the slow
-# corner and at the fast one with the grade sourced after the SDC. One
+# Each hand-off SDC must time the final netlist as the project's own
+# constraints and grade do at its corner: the same worst setup and hold slack
+# for each capture clock and for the paths from each SRAM, within 1 ps. One
 # session for each mode, corner and constraint set.
-HANDOFF_TIMING_CORNERS = ss_100C_1v60 ff_n40C_1v95
+HANDOFF_TIMING_CORNERS = $(HANDOFF_CORNERS)
 HANDOFF_TIMING_DIR = $(HANDOFF_DIR)/sdc_timing
 HANDOFF_TIMING_JOBS ?= 4
 HANDOFF_TIMING_RUNS = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_TIMING_CORNERS),\
@@ -233,12 +245,13 @@ handoff-sdc-timing:
 	done; done 2>&1 | tee $(HANDOFF_TIMING_DIR)/compare.log; \
 	! grep -q '^sdc timing: FAIL' $(HANDOFF_TIMING_DIR)/compare.log && \
 	  test "$$(grep -c '^sdc timing: PASS' $(HANDOFF_TIMING_DIR)/compare.log)" = \
-	    $(words $(HANDOFF_MODES) $(HANDOFF_MODES)) || { echo "handoff: an SDC did not time as the project's constraints"; exit 1; }
+	    $(words $(HANDOFF_SDCS)) || { echo "handoff: an SDC did not time as the project's constraints"; exit 1; }
 
 .PHONY: $(addprefix handoff-timing-,$(HANDOFF_TIMING_RUNS))
 $(addprefix handoff-timing-,$(HANDOFF_TIMING_RUNS)): handoff-timing-%:
 	@set -- $(subst -, ,$*); \
-	if [ $$3 = handoff ]; then sdc="HANDOFF_TIMING_SDC=$(HANDOFF_DIR)/ofdr_engine_$$1.sdc"; else sdc=; fi; \
+	if [ $$2 = ss_100C_1v60 ]; then name=ofdr_engine_$$1.sdc; else name=ofdr_engine_$$1_$$2.sdc; fi; \
+	if [ $$3 = handoff ]; then sdc="HANDOFF_TIMING_SDC=$(HANDOFF_DIR)/$$name"; else sdc=; fi; \
 	env $$sdc HANDOFF_MODE=$$1 HANDOFF_CORNER=$$2 HANDOFF_TIMING_OUT=$(HANDOFF_TIMING_DIR)/$*.txt \
 	  $(HANDOFF_TIMING) > $(HANDOFF_TIMING_DIR)/$*.log 2>&1 || { tail -5 $(HANDOFF_TIMING_DIR)/$*.log; exit 1; }; \
 	grep '^sdc timing:' $(HANDOFF_TIMING_DIR)/$*.log

@@ -1,9 +1,10 @@
-# Hand-off constraints of one mode
+# Hand-off constraints of one mode at one corner
 
 set mode $::env(HANDOFF_MODE)
+set corner $::env(HANDOFF_CORNER)
 set sdc_out $::env(HANDOFF_SDC_OUT)
 read_db $::env(FINAL_ODB)
-read_liberty $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+read_liberty $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$corner.lib
 foreach lib $::env(HANDOFF_SRAM_LIBS) {
     read_liberty $lib
 }
@@ -21,10 +22,11 @@ proc set_timing_derate {args} {
     uplevel 1 [list ::handoff_set_timing_derate {*}$args]
 }
 
-# resolve the project's constraints on the built tree at the slow corner
+# resolve the project's constraints on the built tree at the corner: the port
+# budgets' reference register and the SRAM derate both depend on it
 set ::clock_tree_built 1
 set ::env(SIGNOFF_MODE) $mode
-set ::env(SIGNOFF_CORNER) ss_100C_1v60
+set ::env(SIGNOFF_CORNER) $corner
 unset -nocomplain ::env(SIGNOFF_ROLE)
 read_sdc $::env(HANDOFF_SDC)
 set_propagated_clock [all_clocks]

@@ -18,12 +18,9 @@ set ::env(SIGNOFF_MODE) $mode
 set ::env(SIGNOFF_CORNER) $corner
 unset -nocomplain ::env(SIGNOFF_ROLE)
 if {[info exists ::env(HANDOFF_TIMING_SDC)]} {
-    # the hand-off SDC, resolved at the slow corner; at another corner the
-    # grade follows it, as the integration notes tell the chip team
+    # the hand-off SDC of this corner, read alone, as the integration notes
+    # tell the chip team
     read_sdc $::env(HANDOFF_TIMING_SDC)
-    if {$corner ne "ss_100C_1v60"} {
-        source $::env(HANDOFF_DIR)/grade/long_life.tcl
-    }
     set constraints $::env(HANDOFF_TIMING_SDC)
 } else {
     # the project's constraints and grade, as the hand-off SDC was written

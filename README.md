@@ -78,7 +78,7 @@ runs r04 and r17:
 | coverage | 90% lines and branches | 100% lines, 99.0% branches | r17 (signoff `coverage`), in CI |
 | mutants | 26 of 30, 14 of 20 control | 28 of 30, 20 of 20 (the two survivors are listed below) | r17 (signoff `mutants`) |
 | lane clock gating | idle lanes gated | enables checked in basic and workload on the RTL (`make lane-gating`) and on the final netlist at zero delay (`make lane-gating-netlist`); the stuck enable fails both | RTL r17; netlist on run r13's database, in `make signoff` from the release run on |
-| hand-off views | GDS, LEF, netlists, Liberty and SPEF per corner, SDC per mode | written by `make handoff`, abstract checked with antenna figures on all 95 signal pins (and OpenROAD's antenna checker at one pin), typed derates in the SDCs, each mode's SDC timed against the project's constraints within 1 ps at ss and ff, every view read back into OpenROAD | r17; antenna figures and SDC timing on run r13's database |
+| hand-off views | GDS, LEF, netlists, Liberty and SPEF per corner, SDC per mode | written by `make handoff`, abstract checked with antenna figures on all 95 signal pins (and OpenROAD's antenna checker at one pin), one SDC per mode and corner with typed derates, each timed against the project's constraints within 1 ps at ss, tt and ff, every view read back into OpenROAD | antenna figures r18; SDC timing r19 on r18's database |
 | sign-off, both modes | SIGNOFF PASS | SIGNOFF PASS (29 passed, lock included; frozen, rebuilt, levels, faults and record not applicable) | r17 at 1c77070 |
 | release | nothing open | SIGNOFF PASS with `--release` (30 passed) on run r13's database, release 1.0; not run at 1c77070 | r13, commit e292892 |
 
@@ -113,7 +113,7 @@ equal 1c77070's except the global-route step, which CI does not reach:
   Only OpenROAD's antenna checker was run against them, on one pin
   (`spec_ready`): it counted the gate area but not the partial metal areas.
   The SDC timing check compares worst slacks per clock and per SRAM, not every
-  path, and not at the typical corner.
+  path.
 - The slow_core bench run uses a 29.3 ns core period to show an early
   acknowledge that the synchronizer hides at 85 MHz.
 
@@ -140,9 +140,12 @@ Changes since release 1.0:
   and nothing without them.
 - Typed derates in the hand-off SDCs (`-cell_delay` and `-net_delay`, as the
   grade sets them, in place of `write_sdc`'s merged untyped early derate), and
-  `make handoff` times each mode's SDC against the project's constraints and
-  grade at ss_100C_1v60 and ff_n40C_1v95 within 1 ps, failing on the func SDC
-  without its SRAM derates.
+  one SDC for each mode and corner, each resolved on its corner's tree:
+  `make handoff` times each against the project's constraints and grade at
+  its corner within 1 ps, failing on the func SDC without its SRAM derates.
+  With one SDC per mode resolved at the slow corner, run r18 found func setup
+  at ff_n40C_1v95 11 ps off, since the project's port budgets refer to the
+  register at the mean clock arrival of the corner in use.
 - Lane clock gating checked on the final netlist (`make lane-gating-netlist`,
   in `make signoff`), failing on the netlist with every lane's gate enable
   tied to 1.
@@ -200,11 +203,11 @@ points in `signoff/power_sources.toml` are written by
 
 To build the hand-off views alone, run `make handoff` once the final database
 exists (`FINAL_ODB=` names another routed database). It writes the GDS, the
-LEF, both netlists, Liberty and SPEF for each corner, SDC for each mode and the
+LEF, both netlists, Liberty and SPEF for each corner, SDC for each mode and corner, and the
 grade scripts to `build/handoff` with a manifest. It then checks the abstract's
 pins, supply straps and antenna figures (`scripts/check_lef.py`), reads every
 view back into OpenROAD, reports the clock insertion delay and skew at each
-corner, and times each mode's SDC against the project's own constraints
+corner, and times each SDC at its corner against the project's own constraints
 (`scripts/compare_sdc_timing.py`). The views are build outputs and are not
 committed.
 
