@@ -406,7 +406,7 @@ What the views leave out
   paths inside the block, time the netlist flat with its SPEF.
 - The models are written in ``func``, so ``scan_en`` and ``test_mode`` have no arcs
   and the shift timing of the scan ports is not in them. Time ``shift`` flat
-  with ``ofdr_engine_shift.sdc``.
+  with ``ofdr_engine_shift.sdc``, or ``ofdr_engine_shift_<corner>.sdc`` at the other corners.
 - ``VPWR`` and ``VGND`` appear in the models as plain inputs with no capacitance,
   not as supply pins.
 - The SDC files time the block alone. Their port delays refer to the clock

@@ -24,6 +24,8 @@ r14  sign-off            49d7473       +0.40     0        +0.132    0         0 
 r15  sign-off            d3c0717       +1.58     0        +0.070    0         0            74,330     PASS; 1 trunk spacing fault
 r16  detailed route      f665950*      -         -        -         0         -            -          crashed in antenna repair
 r17  sign-off            1c77070       +1.57     0        +0.070    0         0            74,307     SIGNOFF PASS; see r17
+r18  sign-off, release   5174056       +1.57     0        +0.070    0         0            74,307     PASS; hand-off SDC fails
+r19  sign-off, release   a046329       +1.57     0        +0.070    0         0            74,307     PASS, 20 of 20; release
 ===  ===================  ============  ========  =======  ========  ========  ===========  =========  ============================
 
 r03's slack is after the clock tree with propagated clocks; its global route
@@ -38,5 +40,9 @@ checkouts; r13 routed at 67230b4 and was resumed from the repair stage at
 e292892 (see its record). r14 to r17 ran from clean checkouts beside the
 locked files; r14, r15 and r17 each as one command. r16 crashed at
 f665950, was resumed at 1c77070 from global routing and stopped
-(see its record). r09's figures are sign-off's, extracted; its
+(see its record). r18 ran from a clean checkout beside the locked files as
+one command; r19 ran ``make signoff`` of a046329 in r18's checkout on r18's
+database, with every flow stage up to date but the GDS stream-out (see
+runs/r18_release_1_1.rst).
+r09's figures are sign-off's, extracted; its
 cells are placed cells with fill left out.

@@ -18,26 +18,35 @@ green, pre- and post-chirp purple, gauge unit orange, ingress and ring teal.
 
 ## Status
 
-Run r17 gave **SIGNOFF PASS** on commit 1c77070: one uninterrupted `make
-signoff NUM_CORES=8` in a fresh clone beside the locked files, with no build
-folder, rebuilt synthesis to GDS, ran `signoff run signoff/ofdr_engine.toml`
-in both modes (func, shift) at every corner with the lock compared and nothing
-on the pending list, and then every project check with its planted failure:
-18 of 18 steps passed (`build/signoff_steps/summary.txt`). The block is flat:
-it has one level, so its own timing is the flat timing that the requirements
-ask for across a hierarchy. See runs/r17_clean_checkout_final.rst.
+Release 1.1 is commit a046329, run r17's design with three hand-off gaps
+closed (see Release 1.1). Run r18 built its database from a fresh clone of
+5174056, whose flow inputs equal a046329's, beside the locked files, with no
+build folder, as one uninterrupted `make signoff NUM_CORES=8`: `signoff run
+signoff/ofdr_engine.toml` gave **SIGNOFF PASS** (29 passed) in both modes
+(func, shift) at every corner, with the lock compared, nothing on the pending
+list and run r17's figures to the digit; 19 of 20 project steps passed, and
+the hand-off SDC timing check failed at the fast corner, which a046329 fixed.
+Run r19 ran `make signoff NUM_CORES=8` of a046329 in that checkout on r18's
+database, every flow stage up to date but the GDS stream-out: SIGNOFF PASS again and 20 of 20 steps,
+the hand-off SDC timing check included. `signoff run
+signoff/ofdr_engine.toml --release` on the database gave SIGNOFF PASS with 30
+passed, the lock and the recorded figures among them, both at 5174056 (r18)
+and at a046329 (r19). The block is flat: it has one level, so its own timing
+is the flat timing that the requirements ask for across a hierarchy. See
+runs/r18_release_1_1.rst.
 
-Run r14 did the same, uninterrupted, for commit 49d7473 (run r13's design) and
-passed 18 of 18 steps with run r13's figures. Runs r15 and r16 then changed
-the flow at two causes, each found in a run: capture registers beside their
-SRAM pins (setup +0.40 to +1.57 ns in run r17), and no global-route diodes on the clock
-trunks (r15's one failure, a trunk wire 0.510 um from a strap), with the
-diodes' names kept without gaps (r16's route crashed on a reused name).
+Run r17 gave SIGNOFF PASS on commit 1c77070 from one uninterrupted `make
+signoff NUM_CORES=8` in a fresh clone, 18 of 18 steps. Runs r15 and r16 had
+changed the flow at two causes, each found in a run: capture registers beside
+their SRAM pins (setup +0.40 to +1.57 ns in run r17), and no global-route
+diodes on the clock trunks (r15's one failure, a trunk wire 0.510 um from a
+strap), with the diodes' names kept without gaps (r16's route crashed on a
+reused name).
 
 RTL freeze is declared at commit 6c63402 (run r09). The RTL has not changed
 since the scan and skid-register changes of run r04, and any later change
 needs a reason from a report, a review or a failing test. The outline, from
-runs r04 and r17:
+runs r04 and r18:
 
 | item | value |
 |---|---|
@@ -45,42 +54,42 @@ runs r04 and r17:
 | bounding box | 3,173.10 x 2,115.40 um = 6,712,376 um2 (the specification's limit is 6,712,400 um2) |
 | die area (notched) | 5,772,643 um2 |
 | notched core | 5,553,792 um2 |
-| utilization | 45.1% at the floorplan (r04), 47.9% routed (r17), logic, taps and macros over the notched core |
+| utilization | 45.1% at the floorplan (r04), 47.9% routed (r18), logic, taps and macros over the notched core |
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock at ss_100C_1v60 | 85 MHz, WNS >= 0 | +1.57 ns setup, extracted, signoff (func; +19.06 ns in shift) | r17 at 1c77070 |
-| hold at ff_n40C_1v95 | >= 0 | +0.070 ns, extracted, signoff (+0.31 ns at ss_100C_1v60) | r17 |
-| global-route overflow | 0 | 0 (14.75% of resources) | r17 |
-| detailed route | 0 faults | 0 (signoff `routing`); trunk pass 0 faults | r17 |
-| antenna | 0 | 0 (signoff `antenna`); sink diodes on the trunks, none added by the trunk pass | r17 |
-| DRC / LVS | clean | 0 markers / clean (SRAMs as black boxes) | r17 |
+| core clock at ss_100C_1v60 | 85 MHz, WNS >= 0 | +1.57 ns setup, extracted, signoff (func; +19.06 ns in shift) | r18 (r17's figure) |
+| hold at ff_n40C_1v95 | >= 0 | +0.070 ns, extracted, signoff (+0.31 ns at ss_100C_1v60) | r18 |
+| global-route overflow | 0 | 0 (14.75% of resources) | r18 |
+| detailed route | 0 faults | 0 (signoff `routing`); trunk pass 0 faults | r18 |
+| antenna | 0 | 0 (signoff `antenna`); sink diodes on the trunks, none added by the trunk pass | r18 |
+| DRC / LVS | clean | 0 markers / clean (SRAMs as black boxes) | r18 |
 | setup / hold uncertainty | 0.35 / 0.05 ns | applied | flow/constraints |
 | cell derate (long-life) | 5% OCV x 4% end of life | 1.092 / 0.95 | flow/grade |
 | SRAM late derate | typical-only model | 1.984 (ss/tt 1.816 x 1.092) | flow/grade |
-| max transition data / clock | 1.0 / 0.5 ns | signoff `electrical` and `clocks` pass (clock slew 100.3 ps at tt, limit 150); clock slew worst 0.371 ns at ss (`make clock-slew`) | r17 |
-| clock trunks on met4/met5, double width | no exceptions | 139 trunk nets, all on met4/met5 at 2x width, no shape of 11,031 closer to a strap than the rule; 817 leaf nets on met1 to met4 (`make clock-trunks`) | r17 |
-| clock skew (core, slow corner) | balanced with SRAM pins | 0.42 ns (signoff figure) | r17 |
+| max transition data / clock | 1.0 / 0.5 ns | signoff `electrical` and `clocks` pass (clock slew 100.3 ps at tt, limit 150); clock slew worst 0.371 ns at ss (`make clock-slew`) | r18 |
+| clock trunks on met4/met5, double width | no exceptions | 139 trunk nets, all on met4/met5 at 2x width, no shape of 11,031 closer to a strap than the rule; 817 leaf nets on met1 to met4 (`make clock-trunks`) | r18 |
+| clock skew (core, slow corner) | balanced with SRAM pins | 0.42 ns (signoff figure) | r18 |
 | input delay, samples | 6.4 ns | set | flow/constraints |
 | output delay, spectrum | 5.9 ns | set | flow/constraints |
 | ring I/O delay | 22.5 ns | set | flow/constraints |
 | starting utilization | 45% | 45.1% at the floorplan | r04 |
-| outline | 1.5:1, notch 40% x 35% | 3,173.10 x 2,115.40 um, notch 1,269.2 x 740.4 um | r04, r17 |
-| lanes | 3 to 5, nearest 40,000 cells | 3 (66,726 cells synthesized; planned size corrected) | r01, r17 |
+| outline | 1.5:1, notch 40% x 35% | 3,173.10 x 2,115.40 um, notch 1,269.2 x 740.4 um | r04, r18 |
+| lanes | 3 to 5, nearest 40,000 cells | 3 (66,726 cells synthesized; planned size corrected) | r01, r18 |
 | window cycles / passes | <= 4,112 | 90,156 / 22 = 4,098 | bench |
 | passes x lanes | 64 to 66 | 66 | bench |
-| macro area | >= 2,091,000 um2 | 2,091,717 um2 | r17 |
-| static IR drop | 3% per rail | 0.29% (feed points where the chip's met5 straps cross the edges, 4 mW per SRAM) | r17 |
-| power (tt_025C_1v80, workload) | reported | 115.5 mW | r17 |
-| scan | full scan, 8 chains, no mixed clocks | 8 chains shift on the final netlist (`make scan-sim`) | r17 |
-| four-state after reset | no unknown control output | passes on the synthesized and the final netlist | r17 |
-| bench | 12 runs, all pass | 12 pass | r17 (signoff `bench`) |
-| coverage | 90% lines and branches | 100% lines, 99.0% branches | r17 (signoff `coverage`), in CI |
-| mutants | 26 of 30, 14 of 20 control | 28 of 30, 20 of 20 (the two survivors are listed below) | r17 (signoff `mutants`) |
-| lane clock gating | idle lanes gated | enables checked in basic and workload on the RTL (`make lane-gating`) and on the final netlist at zero delay (`make lane-gating-netlist`); the stuck enable fails both | RTL r17; netlist on run r13's database, in `make signoff` from the release run on |
+| macro area | >= 2,091,000 um2 | 2,091,717 um2 | r18 |
+| static IR drop | 3% per rail | 0.29% (feed points where the chip's met5 straps cross the edges, 4 mW per SRAM) | r18 |
+| power (tt_025C_1v80, workload) | reported | 115.5 mW | r18 |
+| scan | full scan, 8 chains, no mixed clocks | 8 chains shift on the final netlist (`make scan-sim`) | r18 |
+| four-state after reset | no unknown control output | passes on the synthesized and the final netlist | r18 |
+| bench | 12 runs, all pass | 12 pass | r18 (signoff `bench`) |
+| coverage | 90% lines and branches | 100% lines, 99.0% branches | r18 (signoff `coverage`), in CI |
+| mutants | 26 of 30, 14 of 20 control | 28 of 30, 20 of 20 (the two survivors are listed below) | r18 (signoff `mutants`) |
+| lane clock gating | idle lanes gated | enables checked in basic and workload on the RTL (`make lane-gating`) and on the final netlist at zero delay (`make lane-gating-netlist`); the stuck enable fails both | RTL and netlist r18, r19 |
 | hand-off views | GDS, LEF, netlists, Liberty and SPEF per corner, SDC per mode | written by `make handoff`, abstract checked with antenna figures on all 95 signal pins (and OpenROAD's antenna checker at one pin), one SDC per mode and corner with typed derates, each timed against the project's constraints within 1 ps at ss, tt and ff, every view read back into OpenROAD | antenna figures r18; SDC timing r19 on r18's database |
-| sign-off, both modes | SIGNOFF PASS | SIGNOFF PASS (29 passed, lock included; frozen, rebuilt, levels, faults and record not applicable) | r17 at 1c77070 |
-| release | nothing open | SIGNOFF PASS with `--release` (30 passed) on run r13's database, release 1.0; not run at 1c77070 | r13, commit e292892 |
+| sign-off, both modes | SIGNOFF PASS | SIGNOFF PASS (29 passed, lock included; frozen, rebuilt, levels, faults and record not applicable) | r18 at 5174056, r19 at a046329 |
+| release | nothing open | SIGNOFF PASS with `--release` (30 passed, record 20 of 20) on run r18's database, release 1.1 | r18 at 5174056, r19 at a046329 |
 
 Every timing figure that rests on the SRAM models is an estimate, because the
 kit's SRAM Liberty is typical only. Setup slack is +1.57 ns, above run 9's
@@ -90,9 +99,10 @@ half-cycle read crossed 16 repeaters. The flow now moves each register that
 is the one load of an SRAM output beside the pin (run r15), and the worst path
 is the `spec_ready` input, inside its port budget.
 
-CI (`.ci/run` with an empty HOME) passed at commit f665950, whose CI inputs
-equal 1c77070's except the global-route step, which CI does not reach:
-5 of 5 steps in 27 minutes at 6 jobs.
+CI (`.ci/run` with an empty HOME, in a fresh clone) passed at commit 5174056:
+5 of 5 steps in 22 minutes at 6 jobs. a046329 changes no file that CI reads
+except the Makefile's included hand-off rules, which CI parses but does not
+run.
 
 ### Open and known weaknesses
 
@@ -116,13 +126,19 @@ equal 1c77070's except the global-route step, which CI does not reach:
   path.
 - The slow_core bench run uses a 29.3 ns core period to show an early
   acknowledge that the synchronizer hides at 85 MHz.
+- The release database (run r18) was built from a clean checkout of 5174056,
+  not of the release commit a046329, whose hand-off scripts run r19 ran on it;
+  the flow inputs of the two commits are equal.
+- `make -n signoff` is no dry run: the recipe runs `scripts/signoff_all.sh`,
+  which starts the sign-off command itself.
 
 ## Release 1.1
 
-Release 1.1 is the design of run r17 (commit 1c77070: setup +1.57 ns at
-ss_100C_1v60, hold +0.070 ns at ff_n40C_1v95, clock skew 0.42 ns), with three
-gaps of the hand-off closed. The RTL and the flow up to the final database are
-unchanged from 1c77070, so the release database must carry run r17's figures.
+Release 1.1 is commit a046329: the design of run r17 (commit 1c77070: setup
++1.57 ns at ss_100C_1v60, hold +0.070 ns at ff_n40C_1v95, clock skew 0.42 ns),
+with three gaps of the hand-off closed, and the database of run r18. The RTL
+and the flow up to the final database are unchanged from 1c77070, and run r18
+rebuilt them from a clean checkout with run r17's figures to the digit.
 
 Changes since release 1.0:
 
@@ -150,35 +166,37 @@ Changes since release 1.0:
   in `make signoff`), failing on the netlist with every lane's gate enable
   tied to 1.
 
-The release run, a clean checkout of the release commit with `make signoff
-NUM_CORES=8` and `signoff run signoff/ofdr_engine.toml --release` on its
-database, is recorded in runs/runs.rst once made.
+The release runs (runs/r18_release_1_1.rst): run r18, `make signoff
+NUM_CORES=8` from a fresh clone of 5174056 with no build folder, rebuilt the
+database and passed sign-off and 19 of 20 steps, failing the hand-off SDC
+timing check at the fast corner; `--release` on its database passed (30
+passed, record 20 of 20). Run r19, `make signoff NUM_CORES=8` of a046329 in
+that checkout on r18's database (every flow stage up to date but the GDS
+stream-out), passed
+sign-off and 20 of 20 steps, and `--release` there passed as well.
+The release database was thus not rebuilt from a clean checkout of a046329
+itself: a046329 changes only the hand-off scripts and documents, and a full
+rebuild (about three hours) did not fit the time left.
 
-## Release 1.0
-
-Release 1.0 is commit 71c0aae (the design of e292892 with run r13's `runs/signoff.csv`), with the database of run r13.
-`signoff run signoff/ofdr_engine.toml --release` on that database, run from
-the project's workspace, gave SIGNOFF PASS with 30 checks passed, the lock and
-the recorded figures among them, and nothing open (frozen, rebuilt, levels
-and faults not applicable). A first release run failed `record`, because
-`runs/signoff.csv` still held run r09's figures (setup 1.38 against 0.40 ns);
-it passed once run r13's record was committed.
-
-Closed in that release: the antenna faults of the clock trunks, the trunk
-spacing to the supply straps, the typical-corner clock slew, the SRAM output
-capacitance, the bench's reach into the design, and the lane clock-gating
-check with its planted failure.
-
-The flow changes after it (capture registers at the SRAM pins, no
-global-route diodes on the trunks) are signed off by run r17 but not
-released: no `--release` run was made at 1c77070, so the committed
-`runs/signoff.csv`, written by run r17's `--record`, has not been compared by
-a release run.
+Open at release 1.1: see Open and known weaknesses above. Closed in it: the
+three hand-off gaps, and the corner of the hand-off SDCs that run r18 found.
 
 To rebuild the database and the views from a clean checkout with the
 installed tools, run `make signoff NUM_CORES=8`; the database is
 `build/flow/results/sky130hd/ofdr_engine/base/6_final.odb` and the views are in
 `build/handoff` (`make handoff` writes them again from an existing database).
+
+## Release 1.0
+
+Release 1.0 is commit 71c0aae (the design of e292892 with run r13's
+`runs/signoff.csv`), with the database of run r13 (setup +0.40 ns at
+ss_100C_1v60). `signoff run signoff/ofdr_engine.toml --release` on that
+database gave SIGNOFF PASS with 30 checks passed, once run r13's record was
+committed (a first release run failed `record` on run r09's figures). It closed
+the antenna faults of the clock trunks, the trunk spacing to the supply
+straps, the typical-corner clock slew, the SRAM output capacitance, the
+bench's reach into the design, and the lane clock-gating check with its
+planted failure.
 
 ## Using the repository
 
