@@ -5,6 +5,8 @@
     "rtl/sync_bit.sv",
     "rtl/reset_sync.sv",
     "rtl/clock_gate.sv",
+    "rtl/unit_clock_gate.sv",
+    "rtl/sram_clock_gate.sv",
     "rtl/sram_512x32.sv",
     "rtl/sram_256x32.sv",
     "rtl/ring_node.sv",

@@ -42,6 +42,9 @@ export ADDER_MAP_FILE =
 # stage: floorplan
 # starting utilization over the notched core, and the outline's shape
 export FLOORPLAN_UTILIZATION = 0.45
+# Release 1.1's outline (die 3173.10 x 2115.40 um) stays, because the chip has
+# placed the block. The utilization that results is reported as measured.
+export FLOORPLAN_DIE_HEIGHT = 2115.40
 export FLOORPLAN_ASPECT = 1.5
 export FLOORPLAN_NOTCH = 0.40 0.35
 export FLOORPLAN_CORE_MARGIN = 20

@@ -3,6 +3,7 @@
 module chirp_table (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // ring port
   input  logic        table_valid,
@@ -60,13 +61,14 @@ module chirp_table (
   // macros with a capture register at each
   for (genvar c = 0; c < 2; c++) begin : g_copy
     sram_256x32 u_sram (
-      .clk   (clk),
-      .csb   (select_n[c]),
-      .web   (write_n),
-      .wmask (4'hF),
-      .addr  (address[c]),
-      .din   (data),
-      .dout  (dout[c])
+      .clk     (clk),
+      .scan_en (scan_en),
+      .csb     (select_n[c]),
+      .web     (write_n),
+      .wmask   (4'hF),
+      .addr    (address[c]),
+      .din     (data),
+      .dout    (dout[c])
     );
 
     always_ff @(posedge clk) begin

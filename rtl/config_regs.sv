@@ -5,6 +5,7 @@ module config_regs
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // access from the ring
   input  logic        access_valid,
@@ -79,6 +80,10 @@ module config_regs
   logic [1:0]           register_status;
   logic [31:0]          register_rdata;
   logic                 table_done;
+  logic                 start_clk;
+  logic                 step_clk;
+  logic                 gauge_clk;
+  logic                 commit_clk;
 
   // address of register index i: 0x0000-0x0007, 0x0010-0x0013, 0x0020-0x0023
   function automatic logic [15:0] address_of(input int i);
@@ -177,41 +182,84 @@ module config_regs
   assign access_status = table_done ? ACCESS_OK : register_status;
   assign access_rdata = table_done ? (table_select ? window_table_rdata : chirp_table_rdata) : register_rdata;
 
-  // control and pending registers
+  // control register and pending window count
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       enable <= 1'b0;
-      pending_start <= 32'd0;
-      pending_step <= 32'd0;
       pending_windows <= 2'd0;
-      pending_gauge <= 20'd0;
     end else begin
       if (write_enable[CTRL]) begin
         enable <= access_wdata[0];
       end
-      if (write_enable[PENDING]) begin
-        pending_start <= access_wdata;
-      end
-      if (write_enable[PENDING + 1]) begin
-        pending_step <= access_wdata;
-      end
       if (write_enable[PENDING + 2]) begin
         pending_windows <= access_wdata[1:0];
-      end
-      if (write_enable[PENDING + 3]) begin
-        pending_gauge <= {access_wdata[20:16], access_wdata[14:0]};
       end
     end
   end
 
+  // Clock each wide pending register and the committed set only on its own
+  // write, so that they need no hold multiplexer.
+  unit_clock_gate u_start_gate (
+    .clk         (clk),
+    .enable      (write_enable[PENDING]),
+    .test_enable (scan_en),
+    .gclk        (start_clk)
+  );
+
+  unit_clock_gate u_step_gate (
+    .clk         (clk),
+    .enable      (write_enable[PENDING + 1]),
+    .test_enable (scan_en),
+    .gclk        (step_clk)
+  );
+
+  unit_clock_gate u_gauge_gate (
+    .clk         (clk),
+    .enable      (write_enable[PENDING + 3]),
+    .test_enable (scan_en),
+    .gclk        (gauge_clk)
+  );
+
+  unit_clock_gate u_commit_gate (
+    .clk         (clk),
+    .enable      (write_enable[COMMIT]),
+    .test_enable (scan_en),
+    .gclk        (commit_clk)
+  );
+
+  // load the pending registers
+  always_ff @(posedge start_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pending_start <= 32'd0;
+    end else begin
+      pending_start <= access_wdata;
+    end
+  end
+
+  always_ff @(posedge step_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pending_step <= 32'd0;
+    end else begin
+      pending_step <= access_wdata;
+    end
+  end
+
+  always_ff @(posedge gauge_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pending_gauge <= 20'd0;
+    end else begin
+      pending_gauge <= {access_wdata[20:16], access_wdata[14:0]};
+    end
+  end
+
   // commit the pending set
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge commit_clk or negedge rst_n) begin
     if (!rst_n) begin
       zoom_start <= 32'd0;
       zoom_step <= 32'd0;
       window_count_m1 <= 2'd0;
       committed_gauge <= 20'd0;
-    end else if (write_enable[COMMIT]) begin
+    end else begin
       zoom_start <= pending_start;
       zoom_step <= pending_step;
       window_count_m1 <= pending_windows;

@@ -145,6 +145,7 @@ module engine_core
   sweep_buffer u_sweep_buffer (
     .clk         (clk),
     .rst_n       (rst_n),
+    .scan_en     (scan_en),
     .write_en    (record_wr_en),
     .write_index (record_wr_index),
     .write_data  (record_wr_data),
@@ -182,6 +183,7 @@ module engine_core
   chirp_table u_chirp_table (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .table_valid  (table_valid),
     .table_write  (table_write),
     .table_addr   (table_addr),
@@ -231,6 +233,7 @@ module engine_core
   postchirp u_postchirp (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .job_start    (gen_setup),
     .start        (drain_start),
     .sweep_accept (sweep_accept),
@@ -249,6 +252,7 @@ module engine_core
   // range bins
   range_buffer u_range_buffer (
     .clk        (clk),
+    .scan_en    (scan_en),
     .bank_owned (bank_owned),
     .write_en   (bin_write_en),
     .write_bank (job_bank),

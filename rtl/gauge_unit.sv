@@ -3,6 +3,7 @@
 module gauge_unit (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // range-buffer banks from the engine
   input  logic        bank_hand_valid,
@@ -55,6 +56,9 @@ module gauge_unit (
     DRAIN
   } state_t;
 
+  logic        control_clk;
+  logic        store_clk;
+
   bank_t       queue [2];
   bank_t       head;
   logic        write_slot;
@@ -102,14 +106,32 @@ module gauge_unit (
   logic        skid_last;
   logic [31:0] skid_data;
 
+  // Gate the control registers on the hand-over as well as on busy, because
+  // the queue and held load in the hand-over cycle while busy is still low.
+  // The release pulse keeps the gate open for the edge that clears it.
+  unit_clock_gate u_control_gate (
+    .clk         (clk),
+    .enable      (bank_hand_valid | busy | bank_release_valid),
+    .test_enable (scan_en),
+    .gclk        (control_clk)
+  );
+
+  // gate the store and butterfly while no bank is held
+  unit_clock_gate u_store_gate (
+    .clk         (clk),
+    .enable      (busy),
+    .test_enable (scan_en),
+    .gclk        (store_clk)
+  );
+
   // queue the handed banks in order
-  always_ff @(posedge clk) begin
+  always_ff @(posedge control_clk) begin
     if (bank_hand_valid) begin
       queue[write_slot] <= {bank_hand_index, bank_hand_first, bank_hand_count, bank_hand_select, bank_hand_windows_m1};
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       write_slot <= 1'b0;
       read_slot <= 1'b0;
@@ -135,7 +157,7 @@ module gauge_unit (
   assign pop = (state == DRAIN) && !fetch_valid && !spec_valid && !skid_valid;
 
   // sequence the gauges of the head bank
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;
       step <= 7'd0;
@@ -197,7 +219,7 @@ module gauge_unit (
   end
 
   // step to the next gauge after the store has been read out
-  always_ff @(posedge clk) begin
+  always_ff @(posedge control_clk) begin
     if (state == IDLE) begin
       base <= head.first;
       gauge <= 4'd0;
@@ -207,7 +229,7 @@ module gauge_unit (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       bank_release_valid <= 1'b0;
       bank_release_index <= 1'b0;
@@ -222,7 +244,7 @@ module gauge_unit (
   // read 32 bins and their coefficients
   assign read_issue = (state == LOAD) && !step[5];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       read_en <= 1'b0;
       read_wait <= 1'b0;
@@ -244,14 +266,14 @@ module gauge_unit (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge control_clk) begin
     read_wait_index <= coef_addr[4:0];
     read_done_index <= read_wait_index;
     load_index <= read_done_index;
   end
 
   // register the words away from the macros
-  always_ff @(posedge clk) begin
+  always_ff @(posedge control_clk) begin
     load_bin <= range_rd_data;
     load_coef <= coef;
   end
@@ -261,6 +283,7 @@ module gauge_unit (
   window_table u_window_table (
     .clk         (clk),
     .rst_n       (rst_n),
+    .scan_en     (scan_en),
     .table_valid (table_valid),
     .table_write (table_write),
     .table_addr  (table_addr),
@@ -308,7 +331,7 @@ module gauge_unit (
   // address the store: a butterfly, or output word m at bit-reversed m
   assign fetch_issue = (state == OUTPUT) && (!fetch_pending || fetch_load);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge control_clk) begin
     if (state == COMPUTE) begin
       a_index <= next_a_index;
       c_index <= next_c_index;
@@ -318,7 +341,7 @@ module gauge_unit (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       butterfly_valid <= 1'b0;
       fetch_pending <= 1'b0;
@@ -335,7 +358,7 @@ module gauge_unit (
   end
 
   gauge_fft u_fft (
-    .clk             (clk),
+    .clk             (store_clk),
     .rst_n           (rst_n),
     .butterfly_valid (butterfly_valid),
     .a_index         (a_index),
@@ -355,7 +378,7 @@ module gauge_unit (
   assign accept = fetch_valid && !skid_valid;
   assign fetch_load = !fetch_valid || accept;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       fetch_valid <= 1'b0;
       fetch_last <= 1'b0;
@@ -377,7 +400,7 @@ module gauge_unit (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge control_clk) begin
     if (!spec_valid || spec_ready) begin
       spec_data <= skid_valid ? skid_data : fetch_data;
     end

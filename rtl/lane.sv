@@ -36,6 +36,7 @@ module lane
   localparam int MUL_W = PRODUCT_W - 1;
 
   logic                       gated_clk;
+  logic                       drain_clk;
   logic signed [TABLE_W-1:0]  operand_i;
   logic signed [TABLE_W-1:0]  operand_q;
   logic signed [PART_W-1:0]   high [4];
@@ -124,19 +125,20 @@ module lane
   end
 
   // Load the drain from the adder output, so the last sum needs no extra cycle.
-  // The drain runs on the ungated clock to finish after the lane is gated.
-  always_ff @(posedge clk) begin
-    if (drain_load) begin
-      drain_r <= next_r;
-      drain_i <= next_i;
-      drain_c <= post_c;
-      drain_s <= post_s;
-    end else if (drain_shift) begin
-      drain_r <= drain_in_r;
-      drain_i <= drain_in_i;
-      drain_c <= drain_in_c;
-      drain_s <= drain_in_s;
-    end
+  // The drain has a gate of its own, open on its load and shift only, so that
+  // it finishes after the lane is gated.
+  unit_clock_gate u_drain_gate (
+    .clk         (clk),
+    .enable      (drain_load | drain_shift),
+    .test_enable (scan_en),
+    .gclk        (drain_clk)
+  );
+
+  always_ff @(posedge drain_clk) begin
+    drain_r <= drain_load ? next_r : drain_in_r;
+    drain_i <= drain_load ? next_i : drain_in_i;
+    drain_c <= drain_load ? post_c : drain_in_c;
+    drain_s <= drain_load ? post_s : drain_in_s;
   end
 
 endmodule

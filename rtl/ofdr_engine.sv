@@ -152,6 +152,7 @@ module ofdr_engine
   config_regs u_config_regs (
     .clk                (core_clk),
     .rst_n              (core_reset_n),
+    .scan_en            (scan_en),
     .access_valid       (access_valid),
     .access_write       (access_write),
     .access_addr        (access_addr),
@@ -278,6 +279,7 @@ module ofdr_engine
   gauge_unit u_gauge_unit (
     .clk                  (core_clk),
     .rst_n                (core_reset_n),
+    .scan_en              (scan_en),
     .bank_hand_valid      (bank_hand_valid),
     .bank_hand_index      (bank_hand_index),
     .bank_hand_first      (bank_hand_first),

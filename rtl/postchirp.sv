@@ -5,6 +5,7 @@ module postchirp
 (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
 
   // sequencing
   input  logic               job_start,
@@ -30,6 +31,7 @@ module postchirp
   localparam int SUM_W = ACC_W + TABLE_W + 1;
   localparam int SHIFT_W = SUM_W - 15;
 
+  logic                      gated_clk;
   logic [4:0]                shift;
   logic                      active;
   logic [3:0]                step;
@@ -67,10 +69,19 @@ module postchirp
   logic                      value_done;
   logic                      value_imag;
 
+  // Gate the unit between passes. Job start, pass start and sweep accept load
+  // registers while the unit is idle, so they open the gate too.
+  unit_clock_gate u_gate (
+    .clk         (clk),
+    .enable      (busy | start | job_start | sweep_accept),
+    .test_enable (scan_en),
+    .gclk        (gated_clk)
+  );
+
   // Each drained bin takes sixteen cycles, four 3-bit slices for each of the products
   // r*c, i*s, i*c and r*(-s). The head is read at the first slice of each product, so
   // the drain can shift during the last product.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       active <= 1'b0;
       step <= '0;
@@ -106,7 +117,7 @@ module postchirp
                        (TABLE_W+1)'($signed(head_c));
 
   // load a product's operands, then step through the slices, the top slice signed
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (step[1:0] == 2'd0) begin
       multiplicand <= SUM_W'($signed((step[3:2] == 2'd0 || step[3:2] == 2'd3) ? head_r : head_i));
       upper_slices <= table_value[TABLE_W:3];
@@ -121,7 +132,7 @@ module postchirp
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       operand_valid <= 1'b0;
       operand_first <= 1'b0;
@@ -156,19 +167,19 @@ module postchirp
   end
 
   // multiply by one slice
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     partial <= SUM_W'(multiplicand * slice);
   end
 
   // sum the slices of a pair of products
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (partial_valid) begin
       sum <= (partial_first ? '0 : sum) + partial;
     end
   end
 
   // keep the job's bin shift
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (sweep_accept) begin
       shift <= bin_shift;
     end
@@ -177,7 +188,7 @@ module postchirp
   // shift by 15 + bin_shift, rounding deferred
   assign scaled = SHIFT_W'(sum >>> 15);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     shifted <= scaled >>> shift;
   end
 
@@ -189,12 +200,12 @@ module postchirp
                      (rounded < -34'sd32768) ? 16'h8000 :
                      rounded[15:0];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     bin_value <= saturated;
   end
 
   // pair the real and imaginary halves into one word
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (value_done && !value_imag) begin
       real_part <= bin_value;
     end
@@ -203,7 +214,7 @@ module postchirp
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       write_en <= 1'b0;
       write_addr <= '0;

@@ -2,6 +2,7 @@
 
 module range_buffer (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic [1:0]  bank_owned,
 
   // engine writes to the bank it owns
@@ -30,14 +31,17 @@ module range_buffer (
     assign gauge_read = bank_owned[b] && read_en && (read_bank == b[0]);
     assign engine_write = !bank_owned[b] && write_en && (write_bank == b[0]);
 
-    sram_256x32 u_sram (
-      .clk   (clk),
-      .csb   (!(gauge_read || engine_write)),
-      .web   (!engine_write),
-      .wmask (4'hF),
-      .addr  (bank_owned[b] ? read_addr : write_addr),
-      .din   (write_data),
-      .dout  (dout[b])
+    sram_256x32 #(
+      .GATED (1'b1)
+    ) u_sram (
+      .clk     (clk),
+      .scan_en (scan_en),
+      .csb     (!(gauge_read || engine_write)),
+      .web     (!engine_write),
+      .wmask   (4'hF),
+      .addr    (bank_owned[b] ? read_addr : write_addr),
+      .din     (write_data),
+      .dout    (dout[b])
     );
 
     always_ff @(posedge clk) begin

@@ -3,6 +3,7 @@
 module sweep_buffer (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // record writes
   input  logic        write_en,
@@ -62,14 +63,17 @@ module sweep_buffer (
 
   // macros with a capture register at each
   for (genvar b = 0; b < 4; b++) begin : g_bank
-    sram_512x32 u_sram (
-      .clk   (clk),
-      .csb   (select_n[b]),
-      .web   (write_n),
-      .wmask ({half, half, ~half, ~half}),
-      .addr  (address),
-      .din   ({data, data}),
-      .dout  (dout[b])
+    sram_512x32 #(
+      .GATED (1'b1)
+    ) u_sram (
+      .clk     (clk),
+      .scan_en (scan_en),
+      .csb     (select_n[b]),
+      .web     (write_n),
+      .wmask   ({half, half, ~half, ~half}),
+      .addr    (address),
+      .din     ({data, data}),
+      .dout    (dout[b])
     );
 
     always_ff @(posedge clk) begin

@@ -3,6 +3,7 @@
 module window_table (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // ring port, only used while the engine is idle
   input  logic        table_valid,
@@ -44,14 +45,17 @@ module window_table (
   assign macro_web = ~(ring_access & table_write);
   assign macro_addr = ring_access ? table_addr : read_addr;
 
-  sram_256x32 u_sram (
-    .clk   (clk),
-    .csb   (macro_csb),
-    .web   (macro_web),
-    .wmask (4'hF),
-    .addr  (macro_addr),
-    .din   (table_wdata),
-    .dout  (macro_dout)
+  sram_256x32 #(
+    .GATED (1'b1)
+  ) u_sram (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .csb     (macro_csb),
+    .web     (macro_web),
+    .wmask   (4'hF),
+    .addr    (macro_addr),
+    .din     (table_wdata),
+    .dout    (macro_dout)
   );
 
   // capture the word beside the macro

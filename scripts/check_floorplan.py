@@ -13,6 +13,7 @@ from layout_files import polygon_area, read_block, simplify  # noqa: E402
 # targets from the specification's floorplan
 ASPECT = 1.5
 NOTCH = (0.40, 0.35)
+RELEASED_DIE = (3173.10, 2115.40)
 UTILIZATION = 0.45
 UTILIZATION_TOLERANCE = 0.05
 CORE_MARGIN = 20.0
@@ -126,6 +127,8 @@ die_x0, die_y0, die_x1, die_y1 = box_um(block.getDieArea())
 width, height = die_x1 - die_x0, die_y1 - die_y0
 check("outline aspect", abs(width / height - ASPECT) <= 0.01,
       f"{width:.2f} x {height:.2f} um, ratio {width / height:.3f}")
+check("released outline", abs(width - RELEASED_DIE[0]) < 0.01 and abs(height - RELEASED_DIE[1]) < 0.01,
+      f"{width:.2f} x {height:.2f} um, released {RELEASED_DIE[0]:.2f} x {RELEASED_DIE[1]:.2f} um")
 notch_x = notch_y = None
 if len(die) == 6:
     corners = [p for p in die if die_x0 < p[0] < die_x1 and die_y0 < p[1] < die_y1]

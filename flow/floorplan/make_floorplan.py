@@ -141,15 +141,20 @@ def core_area(height):
     return (width - 2 * margin) * (height - 2 * margin) - notch_width * width * notch_height * height
 
 
-need = (cell_area + macro_area) / utilization
-low, high = 100.0, 100000.0
-for _ in range(200):
-    middle = (low + high) / 2
-    if core_area(middle) < need:
-        low = middle
-    else:
-        high = middle
-die_height = snap_up(high, 0.02)
+# Take a released outline's height as given, since the chip has placed the
+# block, or size the outline from the cell area.
+if os.environ.get("FLOORPLAN_DIE_HEIGHT"):
+    die_height = setting("FLOORPLAN_DIE_HEIGHT")
+else:
+    need = (cell_area + macro_area) / utilization
+    low, high = 100.0, 100000.0
+    for _ in range(200):
+        middle = (low + high) / 2
+        if core_area(middle) < need:
+            low = middle
+        else:
+            high = middle
+    die_height = snap_up(high, 0.02)
 die_width = round(aspect * die_height, 2)
 
 # snap the core to the site grid

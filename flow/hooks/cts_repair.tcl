@@ -161,7 +161,7 @@ repair_clock_nets -max_wire_length 600
 # that the macro and those registers sit at the same depth of the tree.
 global sram_clocks
 set index 0
-foreach {inst_name pin_name net_name} $sram_clocks {
+foreach {inst_name owner_name pin_name net_name} $sram_clocks {
   set inst [$block findInst $inst_name]
   set root [ungated_root [$block findNet $net_name]]
   set votes {}
@@ -177,9 +177,9 @@ foreach {inst_name pin_name net_name} $sram_clocks {
   set leaf_buffer [[$leaf getFirstOutput] getInst]
   set feed [stage_input $leaf_buffer]
 
-  # place it 15 um out from the macro edge that holds the pin
-  set iterm [$inst findITerm $pin_name]
-  lassign [$iterm getAvgXY] found x y
+  # place it 15 um out from the macro edge that holds the clock pin
+  set iterm [[$block findInst $owner_name] findITerm $pin_name]
+  lassign [[$inst findITerm clk0] getAvgXY] found x y
   set box [$inst getBBox]
   set gaps [list [expr {$x - [$box xMin]}] [expr {[$box xMax] - $x}] [expr {$y - [$box yMin]}] \
     [expr {[$box yMax] - $y}]]
@@ -200,7 +200,7 @@ foreach {inst_name pin_name net_name} $sram_clocks {
     if {[$pin isOutputSignal]} { $pin connect $net }
   }
   $iterm connect $net
-  puts "cts: $inst_name/$pin_name on clkbuf_sram_$index, fed from [$feed getName] like\
+  puts "cts: $owner_name/$pin_name on clkbuf_sram_$index, fed from [$feed getName] like\
     [$leaf_buffer getName] ([dict get $votes [$leaf getName]] capture registers)"
   incr index
 }
