@@ -277,9 +277,93 @@ lane-gating-netlist-bad:
 	  { echo "lane-gating-netlist-bad: the stuck enable was not reported"; exit 1; }
 	@echo "lane gating check failed the netlist with its lane clock enables tied to 1"
 
+# unit clock gating: the bench with the sdlclkp_2 monitor bound
+.PHONY: unit-gating unit-gating-bad unit-gating-netlist unit-gating-netlist-bad
+UNIT_GATE_TIE = \.(enable|GATE) *\(1'b1\)
+
+unit-gating:
+	UNIT_GATING_JOBS=$(NUM_CORES) scripts/unit_gating_sim.sh
+
+# the check must fail on a copy of the RTL with every unit and SRAM gate's enable stuck at 1
+unit-gating-bad:
+	@rm -rf build/unit_gating_bad && mkdir -p build/unit_gating_bad
+	cp -r rtl build/unit_gating_bad/rtl
+	sed -i -E '/^ *unit_clock_gate /,/\);/ s/(\.enable *)\(.*\)(,?) *$$/\1(1'"'"'b1)\2/' build/unit_gating_bad/rtl/*.sv
+	@instances=$$(cat build/unit_gating_bad/rtl/*.sv | grep -cE '^ *unit_clock_gate ' || true); \
+	  test "$$instances" -gt 0 && test "$$(cat build/unit_gating_bad/rtl/*.sv | grep -cE "$(UNIT_GATE_TIE)" || true)" = "$$instances" || \
+	  { echo "unit-gating-bad: the enables were not planted"; exit 1; }
+	sed -i 's/\.GATE (!select_n),/.GATE (1'"'"'b1),/' build/unit_gating_bad/rtl/sram_clock_gate.sv
+	@! cmp -s rtl/sram_clock_gate.sv build/unit_gating_bad/rtl/sram_clock_gate.sv || \
+	  { echo "unit-gating-bad: the SRAM gate enable was not planted"; exit 1; }
+	@! UNIT_GATING_DIR=build/unit_gating_bad UNIT_GATING_RTL=build/unit_gating_bad/rtl UNIT_GATING_JOBS=$(NUM_CORES) \
+	  UNIT_GATING_RUNS=basic scripts/unit_gating_sim.sh > build/unit_gating_bad/check.log 2>&1
+	@cat build/unit_gating_bad/check.log
+	@grep -q '^UNIT-GATING FAIL: .* open on .* of edges, over the limit' build/unit_gating_bad/check.log || \
+	  { echo "unit-gating-bad: the stuck enable was not reported"; exit 1; }
+	@grep -q '^SRAM-GATING FAIL: 7 gated macros clocked while deselected' build/unit_gating_bad/check.log || \
+	  { echo "unit-gating-bad: the stuck SRAM gate enable was not reported"; exit 1; }
+	@echo "unit gating check failed the RTL with its unit clock enables stuck at 1"
+
+unit-gating-netlist:
+	@test -s $(LANE_GATING_NETLIST) || { echo "unit-gating-netlist: no netlist at $(LANE_GATING_NETLIST)"; exit 1; }
+	UNIT_GATING_DIR=build/unit_gating_netlist UNIT_GATING_NETLIST=$(LANE_GATING_NETLIST) UNIT_GATING_JOBS=$(NUM_CORES) \
+	  scripts/unit_gating_sim.sh
+
+# The port list of a cell may run over several lines, so the enable is tied
+# from the cell's name to the end of its statement.
+unit-gating-netlist-bad:
+	@test -s $(LANE_GATING_NETLIST) || { echo "unit-gating-netlist-bad: no netlist at $(LANE_GATING_NETLIST)"; exit 1; }
+	@rm -rf build/unit_gating_netlist_bad && mkdir -p build/unit_gating_netlist_bad
+	awk '/^ *sky130_fd_sc_hd__sdlclkp_[12] / { cell = 1 } \
+	  cell { gsub(/\.GATE\([^)]*\)/, ".GATE(1'"'"'b1)") } \
+	  /;/ { cell = 0 } { print }' $(LANE_GATING_NETLIST) > build/unit_gating_netlist_bad/6_final.v
+	@cells=$$(grep -cE '^ *sky130_fd_sc_hd__sdlclkp_[12] ' $(LANE_GATING_NETLIST) || true); \
+	  planted=$$(( $$(grep -cE "$(UNIT_GATE_TIE)" build/unit_gating_netlist_bad/6_final.v || true) - \
+	    $$(grep -cE "$(UNIT_GATE_TIE)" $(LANE_GATING_NETLIST) || true) )); \
+	  test "$$cells" -gt 0 && test "$$planted" = "$$cells" || \
+	  { echo "unit-gating-netlist-bad: the enables were not planted ($$planted of $$cells cells)"; exit 1; }
+	@! UNIT_GATING_DIR=build/unit_gating_netlist_bad UNIT_GATING_NETLIST=build/unit_gating_netlist_bad/6_final.v \
+	  UNIT_GATING_JOBS=$(NUM_CORES) UNIT_GATING_RUNS=basic scripts/unit_gating_sim.sh \
+	  > build/unit_gating_netlist_bad/check.log 2>&1
+	@cat build/unit_gating_netlist_bad/check.log
+	@grep -q '^UNIT-GATING FAIL: .* open on .* of edges, over the limit' build/unit_gating_netlist_bad/check.log || \
+	  { echo "unit-gating-netlist-bad: the stuck enable was not reported"; exit 1; }
+	@grep -q '^SRAM-GATING FAIL: 7 gated macros clocked while deselected' build/unit_gating_netlist_bad/check.log || \
+	  { echo "unit-gating-netlist-bad: the stuck SRAM gate enable was not reported"; exit 1; }
+	@echo "unit gating check failed the netlist with its unit clock enables tied to 1"
+
 .PHONY: mutant-proof mutant-proof-bad
 mutant-proof:
 	$(MUTANT_PROOF) --mutation setup_bit1 --expect pass --out $(MUTANT_PROOF_DIR)/setup_bit1
 
 mutant-proof-bad:
 	$(MUTANT_PROOF) --mutation setup_bit0 --expect fail --out $(MUTANT_PROOF_DIR)/setup_bit0
+
+# power of every instance by class and by unit, from sign-off's power step
+.PHONY: power-table power-table-bad
+POWER_INSTANCES ?= build/signoff/ofdr_engine/power/instances.tsv
+POWER_REPORT ?= build/signoff/ofdr_engine/report.json
+POWER_TABLE = $(PYTHON) scripts/power_table.py
+
+power-table:
+	$(POWER_TABLE) $(POWER_INSTANCES) --report $(POWER_REPORT) --output build/power_table.txt
+
+# the script must fail on a copy with one line garbled (its tabs turned to
+# spaces) and on a copy with one instance moved into an unknown unit
+power-table-bad:
+	@test -s $(POWER_INSTANCES) || { echo "power-table-bad: no instance power at $(POWER_INSTANCES)"; exit 1; }
+	@rm -rf build/power_table_bad && mkdir -p build/power_table_bad
+	sed '/^clkbuf_sram_0\t/ s/\t/ /g' $(POWER_INSTANCES) > build/power_table_bad/garbled.tsv
+	sed '0,/^u_config_regs\// s//u_spare_unit\//' $(POWER_INSTANCES) > build/power_table_bad/unknown.tsv
+	@grep -q '^clkbuf_sram_0 sky130' build/power_table_bad/garbled.tsv || { echo "power-table-bad: the garbled line was not planted"; exit 1; }
+	@grep -q '^u_spare_unit/' build/power_table_bad/unknown.tsv || { echo "power-table-bad: the unknown unit was not planted"; exit 1; }
+	@! $(POWER_TABLE) build/power_table_bad/garbled.tsv --report $(POWER_REPORT) > build/power_table_bad/garbled.log 2>&1
+	@cat build/power_table_bad/garbled.log
+	@grep -q "^power table: FAIL build/power_table_bad/garbled.tsv:[0-9]* does not parse: 'clkbuf_sram_0 " build/power_table_bad/garbled.log || \
+	  { echo "power-table-bad: the garbled line was not reported"; exit 1; }
+	@! $(POWER_TABLE) build/power_table_bad/unknown.tsv --report $(POWER_REPORT) > build/power_table_bad/unknown.log 2>&1
+	@cat build/power_table_bad/unknown.log
+	@grep -q '^power table: no unit for u_spare_unit/' build/power_table_bad/unknown.log && \
+	  grep -q '^power table: FAIL 1 of [0-9]* instances match no unit rule' build/power_table_bad/unknown.log || \
+	  { echo "power-table-bad: the instance of the unknown unit was not reported"; exit 1; }
+	@echo "power table failed the garbled line and the instance of an unknown unit"

@@ -26,6 +26,7 @@ r16  detailed route      f665950*      -         -        -         0         - 
 r17  sign-off            1c77070       +1.57     0        +0.070    0         0            74,307     SIGNOFF PASS; see r17
 r18  sign-off, release   5174056       +1.57     0        +0.070    0         0            74,307     PASS; hand-off SDC fails
 r19  sign-off, release   a046329       +1.57     0        +0.070    0         0            74,307     PASS, 20 of 20; release
+r20  measurement         5174056       -         -        -         -         -            -          power by class and unit of r18
 ===  ===================  ============  ========  =======  ========  ========  ===========  =========  ============================
 
 r03's slack is after the clock tree with propagated clocks; its global route
@@ -43,6 +44,7 @@ f665950, was resumed at 1c77070 from global routing and stopped
 (see its record). r18 ran from a clean checkout beside the locked files as
 one command; r19 ran ``make signoff`` of a046329 in r18's checkout on r18's
 database, with every flow stage up to date but the GDS stream-out (see
-runs/r18_release_1_1.rst).
+runs/r18_release_1_1.rst). r20 ran no flow: it splits r18's sign-off power
+by class of cell and by unit (see runs/r20_power_baseline.rst).
 r09's figures are sign-off's, extracted; its
 cells are placed cells with fill left out.
