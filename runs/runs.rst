@@ -19,14 +19,14 @@ r09  sign-off             6c63402       +1.38     0        +0.136    0         0
 r10  final                941a34e*      -         -        -         0         0, 1 trunk   -          trunk-pass diodes; see r10
 r11  trunk pass           48a5606..*    -         -        -         0         2 / 1 trunk  -          trials on r04's placement
 r12  sign-off             00c0ce9       +0.24     0        +0.131    0         0            74,844     clean checkout; FAIL 2 checks
-r13  sign-off, release   e292892       +0.40     0        +0.132    0         0            74,764     SIGNOFF PASS; see r13
-r14  sign-off            49d7473       +0.40     0        +0.132    0         0            74,764     PASS, 18 of 18, one command
-r15  sign-off            d3c0717       +1.58     0        +0.070    0         0            74,330     PASS; 1 trunk spacing fault
-r16  detailed route      f665950*      -         -        -         0         -            -          crashed in antenna repair
-r17  sign-off            1c77070       +1.57     0        +0.070    0         0            74,307     SIGNOFF PASS; see r17
-r18  sign-off, release   5174056       +1.57     0        +0.070    0         0            74,307     PASS; hand-off SDC fails
-r19  sign-off, release   a046329       +1.57     0        +0.070    0         0            74,307     PASS, 20 of 20; release
-r20  measurement         5174056       -         -        -         -         -            -          power by class and unit of r18
+r13  sign-off, release    e292892       +0.40     0        +0.132    0         0            74,764     SIGNOFF PASS; see r13
+r14  sign-off             49d7473       +0.40     0        +0.132    0         0            74,764     PASS, 18 of 18, one command
+r15  sign-off             d3c0717       +1.58     0        +0.070    0         0            74,330     PASS; 1 trunk spacing fault
+r16  detailed route       f665950*      -         -        -         0         -            -          crashed in antenna repair
+r17  sign-off             1c77070       +1.57     0        +0.070    0         0            74,307     SIGNOFF PASS; see r17
+r18  sign-off, release    5174056       +1.57     0        +0.070    0         0            74,307     PASS; hand-off SDC fails
+r19  sign-off, release    a046329       +1.57     0        +0.070    0         0            74,307     PASS, 20 of 20; release
+r20  measurement          5174056       -         -        -         -         -            -          power by class and unit of r18
 ===  ===================  ============  ========  =======  ========  ========  ===========  =========  ============================
 
 r03's slack is after the clock tree with propagated clocks; its global route

@@ -37,6 +37,23 @@ proc scan_first_stage {inst} {
   return [regexp {/meta\$} [$inst getName]]
 }
 
+# a flop whose clock comes through a clock gate
+proc scan_gated {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  while {$net ne "NULL" && [set driver [$net getFirstOutput]] ne "NULL"} {
+    set cell [$driver getInst]
+    set master [[$cell getMaster] getName]
+    if {[regexp {__s?dlclkp_} $master]} {
+      return 1
+    }
+    if {![regexp {__(clk)?inv_|__(clk)?buf_|__clkdlybuf} $master]} {
+      return 0
+    }
+    set net [[$cell findITerm A] getNet]
+  }
+  return 0
+}
+
 proc scan_output_net {block inst} {
   set output [$inst findITerm Q]
   set net [$output getNet]
@@ -84,16 +101,27 @@ proc scan_order {flops count} {
 
     # Move the last flop that is no synchronizer first stage to the end. A
     # first stage must feed only its second stage, and scan_out would be a
-    # second load outside the chain.
+    # second load outside the chain. The end flops also take an ungated
+    # clock, because a port's register must be clocked near the tree's mean
+    # arrival and a gate adds its delay.
     set last [expr {[llength $chain] - 1}]
-    while {$last >= 0 && [scan_first_stage [lindex $chain $last]]} {
+    while {$last >= 0 && ([scan_first_stage [lindex $chain $last]] || [scan_gated [lindex $chain $last]])} {
       incr last -1
     }
     if {$last < 0} {
-      error "scan_stitch: chain $index holds only synchronizer first stages"
+      error "scan_stitch: chain $index has no ungated flop outside the synchronizers to end on"
     }
     set tail [lindex $chain $last]
     set chain [concat [lreplace $chain $last $last] [list $tail]]
+    set first 0
+    while {$first < [llength $chain] - 1 && [scan_gated [lindex $chain $first]]} {
+      incr first
+    }
+    if {$first == [llength $chain] - 1} {
+      error "scan_stitch: chain $index has no ungated flop to start on"
+    }
+    set head [lindex $chain $first]
+    set chain [concat [list $head] [lreplace $chain $first $first]]
     lappend chains $chain
   }
   return $chains
