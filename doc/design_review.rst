@@ -7,6 +7,10 @@ cases through the plan and kept only the faults that it could show. Each row
 below gives the failing case, its severity, the fix as it now stands in the
 Specification or the Interface description (or the reason for none), and the
 test or run that covers it. Rows R11 to R13 come from the second review.
+The plan of the power recovery of release 1.2 (clock gating) was reviewed in
+the same way, and rows P1 to P5 come from that review. The gates of the
+post-chirp, the lane drains and the SRAMs joined the plan after it and were
+not reviewed.
 
 The status column gives what the runs show at the commit of this file.
 
@@ -41,9 +45,11 @@ The status column gives what the runs show at the commit of this file.
      - A lane's clock gate stopped its drain register with bins inside, so the
        bank never filled and all later sweeps were dropped.
      - high
-     - The drain chain runs on the ungated clock.
+     - The drain registers have clock gates of their own, open on every load
+       and shift, apart from the lanes' gates. Up to release 1.1 they ran on
+       the ungated clock.
      - ``workload`` with back-to-back jobs, all 64 bins of every window
-     - passed in ``workload`` and ``backpressure``
+     - passed in ``workload`` and ``backpressure`` (release 1.1)
    * - R4
      - A reset of one domain left the other side of a crossing stale (FIFO
        read pointer, Gray pointer jump, torn ring write).
@@ -123,6 +129,68 @@ The status column gives what the runs show at the commit of this file.
        after byte 7 and answered before byte 4 leaves.
      - ``ring``
      - ``ring`` passes, with own and other frames one idle cycle apart
+   * - P1
+     - The FFT store writes one addressed row a cycle. Built from plain
+       flip-flops behind a gate open on ``busy``, every row would take the
+       write data on every edge, and every gauge would come out wrong.
+     - high
+     - Plain flip-flops only where a gate's enable is exactly their load
+       condition (the configuration sets and the lane drains). The store, the
+       butterfly, the gauge control and the post-chirp keep their own load
+       enables behind wider gates.
+     - every bench run's gauge words against the model, on the RTL and on the
+       final netlist (signoff ``gatesim``)
+     - pending the release 1.2 run
+   * - P2
+     - The bank queue and ``held`` load in the hand-over cycle, while
+       ``busy`` is still low. Gated on ``busy`` alone, the hand-over is lost,
+       the bank is never released and the engine stops once both banks are
+       owned. A gated window table would also time out ring table loads and
+       take away the ungated capture register that the clock-tree repair
+       stage looks for.
+     - high
+     - The gauge control gate opens on ``bank_hand_valid | busy |
+       bank_release_valid``. The window table's registers and every SRAM
+       capture register stay on the free clock, and the window-table macro's
+       own gate opens on its chip select, which a ring access asserts.
+     - ``workload`` and ``backpressure`` (back-to-back jobs, both banks),
+       ``ring`` (table loads while idle), and the clock-tree repair stage's
+       search for each SRAM's ungated capture registers, which stops the flow
+       where it finds none
+     - pending the release 1.2 run
+   * - P3
+     - The configuration registers include the ``DROPPED``, ``ABORTED`` and
+       ``JOBS`` counters and the read stage, which load on engine events and
+       in every cycle. Gated on ring writes alone, ``JOBS`` never counts and
+       reads return old values.
+     - medium
+     - Only the pending ``ZOOM_START``, ``ZOOM_STEP`` and ``GAUGE`` registers
+       and the committed set are gated, each on its own write. The counters
+       and the read stage stay on the free clock.
+     - register read-backs of ``workload``, ``ring`` and ``abort``
+     - pending the release 1.2 run
+   * - P4
+     - The lane monitor binds to every sky130_fd_sc_hd__sdlclkp_4 cell and
+       expects exactly one per lane, so another gate of that cell fails the
+       lane gating checks.
+     - high
+     - The unit gates are sdlclkp_2 cells and the SRAM gates sdlclkp_1, each
+       kind behind a wrapper of its own and kept from resizing by the flow.
+       The unit gates have a monitor of their own, bound to sdlclkp_2.
+     - ``make lane-gating``, ``make lane-gating-netlist``,
+       ``make unit-gating`` and ``make unit-gating-netlist``, with the planted
+       failures ``make unit-gating-bad`` and ``make unit-gating-netlist-bad``
+     - pending the release 1.2 run
+   * - P5
+     - Sign-off's ``clocks`` check holds the slew at clock pins to 150 ps at
+       tt_025C_1v80. A tree sized to the 0.5 ns limit at the slow corner gives
+       about 0.33 ns at the typical one, and its slower edges add skew
+       against the hold margin at the fast corner.
+     - high
+     - The tree keeps its clkbuf_8 leaf buffers and is held to the 150 ps
+       limit, which binds first (about 0.23 ns at the slow corner).
+     - signoff ``clocks`` and ``make clock-slew`` on the final database
+     - pending the release 1.2 run
 
 The review also checked and found sound the transform's signs and kernel
 indexing, the word widths, the reads per cycle against the macro ports, the

@@ -136,6 +136,59 @@ ring_clk    ff_n40C_1v95    0.531 to 0.550           0.019           0.095
 These are run r17's figures, rising edges. The derated skew takes the earliest
 arrival with the early derate (0.95) and the latest with the late one (1.092).
 
+Clock gates and power
+---------------------
+
+The block stops its core clock on the registers and SRAMs that hold their
+data in most cycles (Specification, section Clock structure). Every gate is a
+scan clock-gate cell of the kit with ``scan_en`` on its test enable. The
+instance names below are those of the netlist and SPEF views, with ``j`` the
+lane (0 to 2) and ``b`` the bank. The GDS holds the same cells, and the LEF
+and Liberty views show none of them.
+
+==========================  =====  ======================================================================
+cell                        count  instances
+==========================  =====  ======================================================================
+sky130_fd_sc_hd__sdlclkp_4  3      ``u_engine_core/u_lane_array/g_lane[j].u_lane/u_gate/u_cell``
+sky130_fd_sc_hd__sdlclkp_2  10     ``u_gauge_unit/u_store_gate/u_cell``,
+                                   ``u_gauge_unit/u_control_gate/u_cell``,
+                                   ``u_config_regs/u_start_gate/u_cell``,
+                                   ``u_config_regs/u_step_gate/u_cell``,
+                                   ``u_config_regs/u_gauge_gate/u_cell``,
+                                   ``u_config_regs/u_commit_gate/u_cell``,
+                                   ``u_engine_core/u_postchirp/u_gate/u_cell``,
+                                   ``u_engine_core/u_lane_array/g_lane[j].u_lane/u_drain_gate/u_cell``
+sky130_fd_sc_hd__sdlclkp_1  7      ``u_engine_core/u_sweep_buffer/g_bank[b].u_sram/u_clock_gate/g_gate.u_cell``
+                                   (b = 0 to 3),
+                                   ``u_engine_core/u_range_buffer/g_bank[b].u_sram/u_clock_gate/g_gate.u_cell``
+                                   (b = 0, 1),
+                                   ``u_gauge_unit/u_window_table/u_sram/u_clock_gate/g_gate.u_cell``
+==========================  =====  ======================================================================
+
+The flow keeps every sdlclkp cell from being resized or removed, and they must
+not be resized or removed in the chip's flow either, for example by a flat
+timing repair or an ECO that reads the block's netlist. The block's gating checks find the gates by cell
+type and instance name, and its timing, scan and power are signed off with
+these cells. The gates' enables are timed against their clocks by the setup
+and hold arcs of the ``GATE`` and ``SCE`` pins in the kit's Liberty, where
+the cells are integrated clock gates (``latch_posedge_precontrol``). Flat
+timing of the netlist therefore covers the clock-gating checks with no
+constraint of its own.
+
+No port reaches a gated register. The registers of the ``spec_`` ports and
+those that ``spec_ready`` reaches stay on the free clock beside the gauge
+unit's gated control, and each scan chain starts and ends on an ungated
+flip-flop, so every port arc of the Liberty views counts from a register at
+the tree's mean arrival.
+
+The power of the release is measured by the block's sign-off power analysis
+at tt_025C_1v80 in ``func``, with the activity of the testbench's ``workload``
+run on the final netlist, and includes the specification's 4 mW for each
+SRAM. The gated registers and SRAMs are clocked only while they work, and the
+block's power follows its load. A lower sweep rate or a stream that is held back longer changes the
+figure, and your own analysis should use your own activity. The Liberty views
+carry no power. Use the netlist with its SPEF instead.
+
 Port budgets
 ------------
 
@@ -250,8 +303,10 @@ The chain lengths are in the Specification, section Scan. The tester shifts at
 20 MHz (50 ns) on all three clock ports, with 22.5 ns of each period outside
 the block for every scan port. It holds ``test_mode`` and ``scan_en`` at 1 over
 the shift and the three resets inactive, because in ``test_mode`` each reset
-synchronizer passes its reset port straight through. ``scan_en`` also enables
-the lane clock gates, so every chain is clocked during shift.
+synchronizer passes its reset port straight through. ``scan_en`` also holds
+every clock gate open, so every chain is clocked during shift. With ``scan_en``
+at 1 in functional use, the plain flip-flops behind the configuration and
+drain gates would load on every edge.
 
 Hand-off views
 --------------
