@@ -24,6 +24,10 @@ export FAST_LIB_FILES = $(KIT_LIBS)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(SRAM_LIB
 export MIN_ROUTING_LAYER = met1
 export MAX_ROUTING_LAYER = met4
 export OR_SEED = 1
+# Keep every clock gate at its cell, since each gate monitor binds to its cell
+# type in the final netlist. A dont-touch gate would also stop the repair
+# from buffering scan_en at its test enable.
+export DONT_USE_CELLS += sky130_fd_sc_hd__sdlclkp_1 sky130_fd_sc_hd__sdlclkp_2 sky130_fd_sc_hd__sdlclkp_4
 export SKIP_REPORT_METRICS = 1
 
 # stage: synth

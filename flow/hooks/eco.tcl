@@ -44,7 +44,9 @@ foreach inst [$block getInsts] {
   }
 }
 
-# repair slew, capacitance and hold against the extraction
+# repair slew, capacitance and hold against the extraction, with the flow's
+# cells left out as in the other stages
+set_dont_use $::env(DONT_USE_CELLS)
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 

@@ -54,14 +54,3 @@ dict for {pair count} $swapped {
   incr total $count
 }
 puts "scan_replace: $total flip-flops swapped, SCE on [$scan_enable getName]"
-
-# Keep the clock gates at their cells, since each gate monitor binds to its
-# cell type in the final netlist.
-set kept 0
-foreach inst [$block getInsts] {
-  if {[string match sky130_fd_sc_hd__sdlclkp_* [[$inst getMaster] getName]]} {
-    $inst setDoNotTouch 1
-    incr kept
-  }
-}
-puts "scan_replace: $kept clock gates kept from resizing"
