@@ -278,7 +278,7 @@ lane-gating-netlist-bad:
 	@echo "lane gating check failed the netlist with its lane clock enables tied to 1"
 
 # unit clock gating: the bench with the sdlclkp_2 monitor bound
-.PHONY: unit-gating unit-gating-bad unit-gating-netlist unit-gating-netlist-bad
+.PHONY: unit-gating unit-gating-bad unit-gating-phase-bad unit-gating-netlist unit-gating-netlist-bad
 UNIT_GATE_TIE = \.(enable|GATE) *\(1'b1\)
 
 unit-gating:
@@ -303,6 +303,29 @@ unit-gating-bad:
 	@grep -q '^SRAM-GATING FAIL: 7 gated macros clocked while deselected' build/unit_gating_bad/check.log || \
 	  { echo "unit-gating-bad: the stuck SRAM gate enable was not reported"; exit 1; }
 	@echo "unit gating check failed the RTL with its unit clock enables stuck at 1"
+
+# the check must also fail on a copy of the RTL whose post-chirp gate and SRAM
+# gates take the inverted clock, the one mutant of a gate that the sign-off
+# bench lets through
+unit-gating-phase-bad:
+	@rm -rf build/unit_gating_phase_bad && mkdir -p build/unit_gating_phase_bad
+	cp -r rtl build/unit_gating_phase_bad/rtl
+	sed -i '/unit_clock_gate u_gate (/,/);/ s/\.clk         (clk),/.clk         (!clk),/' \
+	  build/unit_gating_phase_bad/rtl/postchirp.sv
+	sed -i 's/\.CLK  (clk),/.CLK  (!clk),/' build/unit_gating_phase_bad/rtl/sram_clock_gate.sv
+	@for file in postchirp.sv sram_clock_gate.sv; do \
+	  ! cmp -s rtl/$$file build/unit_gating_phase_bad/rtl/$$file || \
+	  { echo "unit-gating-phase-bad: the inverted clock was not planted in $$file"; exit 1; }; \
+	done
+	@! UNIT_GATING_DIR=build/unit_gating_phase_bad UNIT_GATING_RTL=build/unit_gating_phase_bad/rtl \
+	  UNIT_GATING_JOBS=$(NUM_CORES) UNIT_GATING_RUNS=basic scripts/unit_gating_sim.sh \
+	  > build/unit_gating_phase_bad/check.log 2>&1
+	@cat build/unit_gating_phase_bad/check.log
+	@grep -q "^UNIT-GATING FAIL: .*u_postchirp.u_gate.u_cell clocked off the core clock's rising edge" \
+	  build/unit_gating_phase_bad/check.log || { echo "unit-gating-phase-bad: the unit gate was not reported"; exit 1; }
+	@grep -q "^SRAM-GATING FAIL: .* off the core clock's rising edge" build/unit_gating_phase_bad/check.log || \
+	  { echo "unit-gating-phase-bad: the SRAM gates were not reported"; exit 1; }
+	@echo "unit gating check failed the RTL with the post-chirp and SRAM gates on the inverted clock"
 
 unit-gating-netlist:
 	@test -s $(LANE_GATING_NETLIST) || { echo "unit-gating-netlist: no netlist at $(LANE_GATING_NETLIST)"; exit 1; }

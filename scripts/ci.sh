@@ -29,6 +29,7 @@ step signoff-function signoff run signoff/ofdr_engine.toml --only lock,design,be
   --out build/signoff_ci -j "$jobs"
 step unit-gating make unit-gating NUM_CORES="$jobs"
 step unit-gating-bad make unit-gating-bad NUM_CORES="$jobs"
+step unit-gating-phase-bad make unit-gating-phase-bad NUM_CORES="$jobs"
 step flow-to-placement make ci-place NUM_CORES="$jobs"
 step floorplan-check-bad make check-floorplan-bad
 step signoff-early signoff run signoff/ofdr_engine.toml --early "$placed" --out build/signoff_early -j "$jobs"

@@ -34,6 +34,7 @@ module sram_clock_monitor (
   int unsigned edges;
   int unsigned selected;
   int unsigned idle;
+  int unsigned off_phase;
 
   initial begin
     gated_macro = is_gated($sformatf("%m"));
@@ -43,9 +44,17 @@ module sram_clock_monitor (
     end
   end
 
-  // A gated macro must see a clock edge only while it is selected.
+  // A gated macro must see a clock edge only while it is selected, and on
+  // the core clock's rising edge.
   always @(posedge clk0) begin
     edges++;
+    if ($root.ofdr_engine_tb.core_clk !== 1'b1) begin
+      if (off_phase == 0) begin
+        $display("[%0t] FAIL %m clocked off the core clock's rising edge", $realtime);
+        failures++;
+      end
+      off_phase++;
+    end
     if (csb0 === 1'b0) begin
       selected++;
     end else begin
@@ -73,7 +82,8 @@ module sram_clock_verdict;
     if (gated != GATED_MACROS) begin
       $display("SRAM-GATING FAIL: %0d gated macros of %0d seen, expected %0d", gated, macros, GATED_MACROS);
     end else if (failures != 0) begin
-      $display("SRAM-GATING FAIL: %0d gated macros clocked while deselected", failures);
+      $display("SRAM-GATING FAIL: %0d gated macros clocked while deselected or off the core clock's rising edge",
+               failures);
     end else begin
       $display("SRAM-GATING PASS: %0d gated macros of %0d clocked only while selected", gated, macros);
     end

@@ -17,9 +17,13 @@ module unit_gate_monitor (
   end
 
   // The latch closes at the rising edge, so GATE here is the enable that clocks the bank.
+  // A gate fed from the wrong clock phase rises while the bench's core clock is low.
   always @(posedge CLK) begin
     if (index >= 0 && SCE === 1'b0) begin
       edges[index]++;
+      if ($root.ofdr_engine_tb.core_clk !== 1'b1) begin
+        off_edges[index]++;
+      end
       if (GATE === 1'b1) begin
         open_edges[index]++;
         known = 1'b1;
@@ -65,6 +69,8 @@ module unit_gate_report;
       fault = "";
       if (edges[i] == 0) begin
         fault = $sformatf("%s saw no clock edge", path[i]);
+      end else if (off_edges[i] > 0) begin
+        fault = $sformatf("%s clocked off the core clock's rising edge on %0d edges", path[i], off_edges[i]);
       end else if (unknown_edges[i] > 0) begin
         fault = $sformatf("%s had an unknown enable on %0d edges", path[i], unknown_edges[i]);
       end else if (percent > OPEN_LIMIT_PERCENT) begin

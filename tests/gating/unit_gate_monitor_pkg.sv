@@ -15,6 +15,7 @@ package unit_gate_monitor_pkg;
   int unsigned edges [MAX_GATES];
   int unsigned open_edges [MAX_GATES];
   int unsigned unknown_edges [MAX_GATES];
+  int unsigned off_edges [MAX_GATES];
 
   // add a gate by the path of its monitor and return its index, -1 past the table
   function automatic int register(input string name);
