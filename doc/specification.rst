@@ -916,7 +916,16 @@ gates the flip-flops are plain, and an enable stuck at 1 loads wrong data.
 The SRAM clock monitor (``tests/gating/sram_clock_monitor.sv``) binds to both
 macro types and fails where a gated macro takes a rising clock edge while it
 is deselected, or where it finds other than seven gated macros. The chirp
-tables' macros count as free.
+tables' macros count as free. It is built and run with the unit gate monitor,
+and both bad targets also tie every SRAM gate's enable to 1.
+
+Both monitors also fail a gated clock edge that comes while the testbench's
+core clock is low, which is what a gate fed the inverted clock gives. The
+sign-off mutant run let such a mutant through at the post-chirp gate, because
+the post-chirp then works half a cycle early and every result still comes out
+right. ``make unit-gating-phase-bad`` feeds the post-chirp gate and the SRAM
+gates the inverted clock in a copy of the RTL and passes only when both
+monitors fail.
 
 Project scripts cover what the testbench does not: the scan shift simulation, a
 short four-state simulation in which no control output is unknown after reset,

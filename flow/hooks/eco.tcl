@@ -105,6 +105,29 @@ foreach inst [$block getInsts] {
     }
   }
 }
+
+# Route again the signal nets that the router's last pass left in a fault,
+# since a fresh route beside the repaired cells may clear what 64 iterations
+# of the main pass did not.
+set faults $::env(REPORTS_DIR)/5_route_drc.rpt
+if {![file exists $faults]} {
+  error "eco: no router report at $faults"
+}
+set handle [open $faults]
+set faulty 0
+foreach {-> name} [regexp -all -inline {net:(\S+)} [read $handle]] {
+  set net [$block findNet [string map {\\ {}} $name]]
+  if {$net eq "NULL"} {
+    error "eco: net $name of the router report is not in the database"
+  }
+  if {[$net getSigType] eq "SIGNAL" && ![dict exists $changed $net]} {
+    dict set changed $net 1
+    incr faulty
+  }
+}
+close $handle
+puts "eco: $faulty signal nets with router faults to route again"
+
 foreach net [dict keys $changed] {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]

@@ -53,6 +53,24 @@ for {set index 1} {$index < [$points size]} {incr index} {
     [expr {max([$from getX], [$to getX]) + $band}] [expr {max([$from getY], [$to getY]) + $band}]
 }
 
+# Keep the trunks clear of the macros' signal pins on the lowest trunk layer.
+# The other nets' pins are off this pass, and in run r21 a trunk's via pad
+# stood 0.25 um from an SRAM data pin, which no route to that pin could clear.
+set bottom [$tech findRoutingLayer [lindex $levels 0]]
+set clear [expr {round(0.6 * [$block getDbUnitsPerMicron])}]
+set guarded 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+    set box [$iterm getBBox]
+    odb::dbObstruction_create $block $bottom [expr {[$box xMin] - $clear}] [expr {[$box yMin] - $clear}] \
+      [expr {[$box xMax] + $clear}] [expr {[$box yMax] + $clear}]
+    incr guarded
+  }
+}
+puts "trunk_route: $guarded macro pins kept clear on [$bottom getName]"
+
 # route the trunks
 set_routing_layers -signal $trunk_layers
 set arguments [list -output_drc $::env(TRUNK_DRC) -verbose 1]
