@@ -175,11 +175,11 @@ the cells are integrated clock gates (``latch_posedge_precontrol``). Flat
 timing of the netlist therefore covers the clock-gating checks with no
 constraint of its own.
 
-No port reaches a gated register. The registers of the ``spec_`` ports and
-those that ``spec_ready`` reaches stay on the free clock beside the gauge
-unit's gated control, and each scan chain starts and ends on an ungated
-flip-flop, so every port arc of the Liberty views counts from a register at
-the tree's mean arrival.
+The registers of the ``spec_`` ports, and those that ``spec_ready`` reaches,
+are clocked through ``u_gauge_unit/u_control_gate``. The clock tree balances
+the gated subtrees against the free-running leaves, so these registers take
+the clock near the tree's mean arrival, as the port budgets assume. Each scan
+chain starts and ends on an ungated flip-flop.
 
 The power of the release is measured by the block's sign-off power analysis
 at tt_025C_1v80 in ``func``, with the activity of the testbench's ``workload``

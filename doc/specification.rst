@@ -664,9 +664,9 @@ gate                                   cell       enable                       r
                                                   drain_shift``                (plain)                                          first pass
 ``u_engine_core/u_postchirp/u_gate``   sdlclkp_2  ``busy | start |             every post-chirp register            301         the first accepted sweep start
                                                   job_start | sweep_accept``                                                    (``sweep_accept``)
-``u_gauge_unit/u_control_gate``        sdlclkp_2  ``bank_hand_valid | busy |   bank queue, sequencer, read          200         the first bank hand-over
-                                                  bank_release_valid``         pipeline, store addresses, fetch
-                                                                               and skid data registers
+``u_gauge_unit/u_control_gate``        sdlclkp_2  ``bank_hand_valid | busy |   bank queue, sequencer, read          235         the first bank hand-over
+                                                  bank_release_valid``         pipeline, store addresses, output
+                                                                               and skid registers
 ``u_gauge_unit/u_store_gate``          sdlclkp_2  ``busy``                     FFT working store (1,024), store     1,619       the cycle after the first bank
                                                                                read registers (79), butterfly and               hand-over
                                                                                weighting pipeline (516)
@@ -676,7 +676,7 @@ gate                                   cell       enable                       r
 ``u_config_regs/u_commit_gate``        sdlclkp_2  write of ``COMMIT``          committed set (plain)                86          the first ``COMMIT`` write
 =====================================  =========  ===========================  ===================================  ==========  ================================
 
-The ten unit gates clock 2,578 flip-flops and the three lane gates 1,302.
+The ten unit gates clock 2,613 flip-flops and the three lane gates 1,302.
 Every enable is 0 from the first edge after a core reset, because each of its
 terms comes from a flip-flop that the reset clears. Each gate stays closed
 until the event in the last column. The reset is asynchronous and clears the
@@ -766,8 +766,7 @@ Scan
 
 The block has full scan with mux-D flip-flops in eight chains, stitched by
 location after global placement. Each chain starts and ends on a flip-flop with an ungated
-clock, because the scan ports' registers must be clocked near the tree's mean
-arrival.
+clock, so that no scan port's path passes a clock gate.
 
 ======  ===================================  ========  ===================
 chain   ports                                clock     length (flip-flops)

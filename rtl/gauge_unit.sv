@@ -382,38 +382,31 @@ module gauge_unit (
     if (!rst_n) begin
       fetch_valid <= 1'b0;
       fetch_last <= 1'b0;
-    end else if (fetch_load) begin
-      fetch_valid <= fetch_pending;
-      fetch_last <= pending_last;
+      skid_valid <= 1'b0;
+      spec_valid <= 1'b0;
+      spec_last <= 1'b0;
+    end else begin
+      if (fetch_load) begin
+        fetch_valid <= fetch_pending;
+        fetch_last <= pending_last;
+      end
+      if (!spec_valid || spec_ready) begin
+        spec_valid <= skid_valid || accept;
+        spec_last <= skid_valid ? skid_last : fetch_last;
+        skid_valid <= 1'b0;
+      end else if (accept) begin
+        skid_valid <= 1'b1;
+      end
     end
   end
 
   always_ff @(posedge control_clk) begin
+    if (!spec_valid || spec_ready) begin
+      spec_data <= skid_valid ? skid_data : fetch_data;
+    end
     if (accept) begin
       skid_last <= fetch_last;
       skid_data <= fetch_data;
-    end
-  end
-
-  // Keep the registers of the spec_ ports on the free clock, so that they
-  // take the clock at its mean arrival like every other port register.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      skid_valid <= 1'b0;
-      spec_valid <= 1'b0;
-      spec_last <= 1'b0;
-    end else if (!spec_valid || spec_ready) begin
-      spec_valid <= skid_valid || accept;
-      spec_last <= skid_valid ? skid_last : fetch_last;
-      skid_valid <= 1'b0;
-    end else if (accept) begin
-      skid_valid <= 1'b1;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!spec_valid || spec_ready) begin
-      spec_data <= skid_valid ? skid_data : fetch_data;
     end
   end
 
