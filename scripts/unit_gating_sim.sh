@@ -76,7 +76,7 @@ fi
 
 # A netlist must also hold one sdlclkp_1 cell at each gated SRAM.
 if [ -n "$netlist" ]; then
-  sram_pattern='^ *sky130_fd_sc_hd__sdlclkp_1 +\\?[^ ]*/u_sram/u_clock_gate/g_gate\.u_cell '
+  sram_pattern='^ *sky130_fd_sc_hd__sdlclkp_1 +\\?[^ ]*[./]u_sram/u_clock_gate/g_gate\.u_cell '
   sram_gates=$(grep -cE "$sram_pattern" "$netlist" || true)
   grep -E "$sram_pattern" "$netlist" | sed -E 's/^ *([^ ]+) +([^ ]+) .*/SRAM clock gate cell: \2/'
   [ "$sram_gates" -eq 7 ] || fail "$sram_gates SRAM clock gate cells in $netlist, expected 7"
