@@ -36,9 +36,10 @@ gates=${#expected[@]}
 sources=(tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.sv tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.sv)
 defines=()
 if [ -n "$netlist" ]; then
-  cells=${PDK_ROOT:?PDK_ROOT is not set}/sky130A/libs.ref/sky130_fd_sc_hd/verilog
-  sources=("$cells/primitives.v" "$cells/sky130_fd_sc_hd.v" "${sources[@]}" "$rtl_dir/ofdr_pkg.sv" "$netlist")
-  defines=(-DFUNCTIONAL -DUNIT_DELAY=)
+  # zero-delay netlist with cell models from Liberty
+  scripts/cell_models.sh "$out/cells.v"
+  sources=("$out/cells.v" tests/scan/sdlclkp_model.v "${sources[@]}" "$rtl_dir/ofdr_pkg.sv" "$netlist")
+  defines=()
   design=$netlist
 else
   sources=(tests/scan/sdlclkp_model.v "${sources[@]}")
