@@ -12,7 +12,7 @@ the same way, and rows P1 to P5 come from that review. The gates of the
 post-chirp, the lane drains and the SRAMs joined the plan after it and were
 not reviewed.
 
-The status column gives what the runs show at the commit of this file.
+The status column gives what the runs show at the commit of this file; rows P1 to P5 give run r23, the clean-checkout run of release 1.2.
 
 .. list-table::
    :header-rows: 1
@@ -140,7 +140,7 @@ The status column gives what the runs show at the commit of this file.
        enables behind wider gates.
      - every bench run's gauge words against the model, on the RTL and on the
        final netlist (signoff ``gatesim``)
-     - pending the release 1.2 run
+     - signoff ``bench`` and ``gatesim`` pass on the RTL and both netlists (run r23)
    * - P2
      - The bank queue and ``held`` load in the hand-over cycle, while
        ``busy`` is still low. Gated on ``busy`` alone, the hand-over is lost,
@@ -157,7 +157,7 @@ The status column gives what the runs show at the commit of this file.
        ``ring`` (table loads while idle), and the clock-tree repair stage's
        search for each SRAM's ungated capture registers, which stops the flow
        where it finds none
-     - pending the release 1.2 run
+     - ``workload``, ``backpressure`` and ``ring`` pass, and the clock-tree stage found each SRAM's ungated capture registers (run r23)
    * - P3
      - The configuration registers include the ``DROPPED``, ``ABORTED`` and
        ``JOBS`` counters and the read stage, which load on engine events and
@@ -168,7 +168,7 @@ The status column gives what the runs show at the commit of this file.
        and the committed set are gated, each on its own write. The counters
        and the read stage stay on the free clock.
      - register read-backs of ``workload``, ``ring`` and ``abort``
-     - pending the release 1.2 run
+     - the read-backs of ``workload``, ``ring`` and ``abort`` pass (run r23)
    * - P4
      - The lane monitor binds to every sky130_fd_sc_hd__sdlclkp_4 cell and
        expects exactly one per lane, so another gate of that cell fails the
@@ -180,7 +180,7 @@ The status column gives what the runs show at the commit of this file.
      - ``make lane-gating``, ``make lane-gating-netlist``,
        ``make unit-gating`` and ``make unit-gating-netlist``, with the planted
        failures ``make unit-gating-bad`` and ``make unit-gating-netlist-bad``
-     - pending the release 1.2 run
+     - the lane and unit gating checks and their planted failures pass on the RTL and the final netlist (run r23)
    * - P5
      - Sign-off's ``clocks`` check holds the slew at clock pins to 150 ps at
        tt_025C_1v80. A tree sized to the 0.5 ns limit at the slow corner gives
@@ -190,7 +190,7 @@ The status column gives what the runs show at the commit of this file.
      - The tree keeps its clkbuf_8 leaf buffers and is held to the 150 ps
        limit, which binds first (about 0.23 ns at the slow corner).
      - signoff ``clocks`` and ``make clock-slew`` on the final database
-     - pending the release 1.2 run
+     - open: signoff ``clocks`` passes (109.6 ps at tt_025C_1v80), but ``make clock-slew`` finds 0.556 ns at ss_100C_1v60 on two level-4 trunk nets above the leaf buffers (run r23)
 
 The review also checked and found sound the transform's signs and kernel
 indexing, the word widths, the reads per cycle against the macro ports, the

@@ -9,8 +9,9 @@ the Interface description. These notes collect what you need to place, connect,
 power and time the block in the chip.
 
 Figures marked r17 come from the final database of run r17 and the hand-off
-views that ``make handoff`` wrote from it. The outline, the pins and the
-supply straps are the same as in runs r13 and r14. Two findings come from the
+views that ``make handoff`` wrote from it, and figures marked r23 from
+release 1.2's database. The outline, the pins and the supply straps come
+from the same outline and settings in runs r13, r14, r17 and r23. Two findings come from the
 trial database of run r10 and say so.
 
 Outline and pins
@@ -93,7 +94,7 @@ writes from the routed database. Each of the nine SRAMs is taken as active at
 specification's limit of 3% per rail is the block's share of the chip's drop,
 measured from those feed points. Your own drop up to the feed points adds to
 it, so it must fit in what the chip's budget leaves after the block's 3%. Run
-r17 measured 0.29% inside the block. If you feed fewer strap ends, that figure
+r23 measured 0.20% inside the block (release 1.1: 0.29%). If you feed fewer strap ends, that figure
 no longer holds.
 
 Clocks
@@ -122,19 +123,23 @@ tree against, and the spread (skew) without and with the grade's derates.
 ==========  ==============  =======================  ==============  ================
 clock       corner          insertion delay (ns)     skew (ns)       skew, derated
 ==========  ==============  =======================  ==============  ================
-core_clk    ss_100C_1v60    3.445 to 3.855           0.410           0.934
-core_clk    tt_025C_1v80    1.916 to 2.124           0.208           0.496
-core_clk    ff_n40C_1v95    1.293 to 1.430           0.138           0.332
-smp_clk     ss_100C_1v60    1.064 to 1.098           0.034           0.186
-smp_clk     tt_025C_1v80    0.602 to 0.622           0.019           0.105
-smp_clk     ff_n40C_1v95    0.410 to 0.425           0.014           0.073
-ring_clk    ss_100C_1v60    1.418 to 1.462           0.044           0.247
-ring_clk    tt_025C_1v80    0.787 to 0.813           0.026           0.139
-ring_clk    ff_n40C_1v95    0.531 to 0.550           0.019           0.095
+core_clk    ss_100C_1v60    3.914 to 5.261           1.347           2.023
+core_clk    tt_025C_1v80    2.184 to 2.915           0.731           1.106
+core_clk    ff_n40C_1v95    1.472 to 1.955           0.484           0.735
+smp_clk     ss_100C_1v60    1.078 to 1.126           0.048           0.203
+smp_clk     tt_025C_1v80    0.613 to 0.643           0.030           0.118
+smp_clk     ff_n40C_1v95    0.415 to 0.438           0.023           0.083
+ring_clk    ss_100C_1v60    1.418 to 1.504           0.086           0.294
+ring_clk    tt_025C_1v80    0.788 to 0.837           0.050           0.165
+ring_clk    ff_n40C_1v95    0.531 to 0.567           0.035           0.113
 ==========  ==============  =======================  ==============  ================
 
-These are run r17's figures, rising edges. The derated skew takes the earliest
-arrival with the early derate (0.95) and the latest with the late one (1.092).
+These are run r23's figures, rising edges. The core clock's spread includes
+the gated subtrees, which the tree builder balanced with delay buffers, and
+the gated SRAMs' clock pins one gate below their leaf buffers (the latest pin
+is a sweep-buffer SRAM's). Release 1.1 had 3.445 to 3.855 ns at the slow
+corner. The derated skew takes the earliest arrival with the early derate
+(0.95) and the latest with the late one (1.092).
 
 Clock gates and power
 ---------------------
@@ -181,13 +186,14 @@ the gated subtrees against the free-running leaves, so these registers take
 the clock near the tree's mean arrival, as the port budgets assume. Each scan
 chain starts and ends on an ungated flip-flop.
 
-The power of the release is measured by the block's sign-off power analysis
-at tt_025C_1v80 in ``func``, with the activity of the testbench's ``workload``
-run on the final netlist, and includes the specification's 4 mW for each
-SRAM. The gated registers and SRAMs are clocked only while they work, and the
-block's power follows its load. A lower sweep rate or a stream that is held back longer changes the
-figure, and your own analysis should use your own activity. The Liberty views
-carry no power. Use the netlist with its SPEF instead.
+The block's sign-off power analysis gives 85.3 mW at tt_025C_1v80 in
+``func`` (run r23), with the activity of the testbench's ``workload`` run on
+the final netlist and the specification's 4 mW for each SRAM (36 mW of it).
+Release 1.1 gave 115.5 mW on the same run. The gated registers and SRAMs are
+clocked only while they work, so the block's power follows its load. A lower
+sweep rate or a stream that is held back longer changes the figure, and your
+own analysis should use your own activity. The Liberty views carry no power.
+Use the netlist with its SPEF instead.
 
 Port budgets
 ------------

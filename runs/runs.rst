@@ -27,6 +27,9 @@ r17  sign-off             1c77070       +1.57     0        +0.070    0         0
 r18  sign-off, release    5174056       +1.57     0        +0.070    0         0            74,307     PASS; hand-off SDC fails
 r19  sign-off, release    a046329       +1.57     0        +0.070    0         0            74,307     PASS, 20 of 20; release
 r20  measurement          5174056       -         -        -         -         -            -          power by class and unit of r18
+r21  sign-off             eba4243       +1.43     0        +0.070    0         0            71,942     FAIL clocks; 85.9 mW
+r22  detailed route       ab81710       -         -        -         0         -            -          stopped; see r21
+r23  sign-off, release    55fdd36       +1.31     0        +0.089    0         0            72,056     PASS; 85.3 mW; slew open
 ===  ===================  ============  ========  =======  ========  ========  ===========  =========  ============================
 
 r03's slack is after the clock tree with propagated clocks; its global route
