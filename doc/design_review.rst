@@ -125,8 +125,9 @@ The status column gives what the runs show at the commit of this file; rows P1 t
      - An executed frame could collide on ``ring_out`` with the next forwarded
        frame, because only forwarded frames had a fixed latency.
      - high
-     - Every byte leaves 12 ring cycles after it entered. The access is issued
-       after byte 7 and answered before byte 4 leaves.
+     - Every byte leaves 12 ring cycles after it entered. A read is issued
+       after byte 7 and answered before byte 4 leaves; a write is issued
+       after byte 8.
      - ``ring``
      - ``ring`` passes, with own and other frames one idle cycle apart
    * - P1

@@ -240,9 +240,13 @@ reset         minimum length                effect alone and recovery after rele
 core_rst_n    4 core_clk periods (47.1 ns)  Clears the core, the job, the gauge unit and the stream
                                             (``spec_valid`` low). The tables keep their contents. Samples
                                             are accepted within 300 ns of the later of ``core_rst_n`` and
-                                            ``smp_rst_n``. Ring accesses are REFUSED (or TIMEOUT) until the
-                                            ring side sees the core live, within six ``ring_clk`` cycles,
-                                            or six after the deadline of an access that was in flight.
+                                            ``smp_rst_n``. The ring side sees the reset two ``ring_clk``
+                                            cycles after it starts; an access issued before then answers
+                                            TIMEOUT or, if the reset has already ended, is performed and
+                                            answers OK. From then on, ring accesses are REFUSED (or
+                                            TIMEOUT) until the ring side sees the core live, within six
+                                            ``ring_clk`` cycles (300 ns) of the release, or six after the
+                                            deadline of an access that was in flight.
 smp_rst_n     4 smp_clk periods (64 ns)     Samples are discarded, and a capture in progress is aborted and
                                             counted. The rest of the engine runs on. Samples are accepted
                                             within 300 ns of the later of the two resets.

@@ -77,9 +77,11 @@ byte  field               content
 Every byte, executed or forwarded, leaves the node exactly 12 ``ring_clk`` cycles
 after it entered: ``ring_out_valid`` and ``ring_out_data`` at cycle ``t + 12`` are
 ``ring_in_valid`` and ``ring_in_data`` at cycle ``t``, except for the bytes that the
-node writes. A frame whose node byte is 0x2A is executed. The access is issued
-once byte 7 has arrived; for a read, the read data replaces bytes 4 to 7 as they
-leave, and the status replaces byte 8. Frames for other nodes pass unchanged.
+node writes. A frame whose node byte is 0x2A is executed. A read is issued once
+byte 7 has arrived and a write once byte 8 has arrived, each at the next
+``ring_clk`` edge, so that a frame one byte short never writes. For a read, the
+read data replaces bytes 4 to 7 as they leave, and the status replaces byte 8.
+Frames for other nodes pass unchanged.
 
 ======  =========  ================================================================
 status  name       meaning
@@ -91,12 +93,19 @@ status  name       meaning
 0x03    BAD        not performed: unknown command, unmapped address, or a write to a
                    read-only register
 0x04    TIMEOUT    no answer in time, which only a core reset during the access can
-                   cause; the access may or may not have been performed
+                   cause at core clock periods up to 29.3 ns; the access may or may
+                   not have been performed
 ======  =========  ================================================================
+
+An unknown command answers BAD. Any other frame that finds the core in reset,
+not linked or busy answers REFUSED, whatever its address. At 85 MHz, frames for
+this node one idle cycle apart are never refused because the previous access
+has not finished. With the core clock at 29.3 ns, leave three idle cycles.
 
 For a read that does not end OK, bytes 4 to 7 leave as they came. A frame shorter
 than nine bytes is forwarded as it came and, if addressed to the node, not
-executed. While ``ring_rst_n`` is asserted, and until the node's reset
+executed. A read issued for a frame cut short after byte 7 is not reported, but
+counts as an access in flight. While ``ring_rst_n`` is asserted, and until the node's reset
 synchronizer releases it two ``ring_clk`` edges later, the node forwards nothing
 and holds ``ring_out_valid`` low. A frame whose first byte arrived before then is
 dropped whole, neither executed nor forwarded.
@@ -114,9 +123,11 @@ address  name            type  fields
 0x0000   CTRL            RW    [0] enable: accept sweeps
 0x0001   COMMIT          W     any write copies the pending set into the committed set; reads 0
 0x0002   STATUS          R     [0] enable, [1] capture running, [2] sweep buffer holds a record,
-                               [3] job running, [4] gauge unit busy, [5] range bank 0 owned by
-                               the gauge unit, [6] range bank 1 owned by the gauge unit,
-                               [7] sample link open
+                               [3] job running (0 while a complete record waits for a bank),
+                               [4] gauge unit busy: a bank has been handed over and not yet
+                               released, [5] range bank 0 owned by the gauge unit, [6] range
+                               bank 1 owned by the gauge unit (a bank stays owned until the
+                               last word of its last gauge has moved), [7] sample link open
 0x0003   DROPPED         R/C   [15:0] sweep starts dropped, saturating; a write clears it
 0x0004   ABORTED         R/C   [15:0] captures aborted, saturating; a write clears it
 0x0005   JOBS            R/C   [15:0] jobs completed (bank handed over), saturating; a write
@@ -155,7 +166,8 @@ pending write during a job                         no effect on the job; used fr
                                                    commit and the next start sample on
 sweep start during capture                         capture restarts at this sample; ABORTED + 1
 sweep start while the sweep buffer holds a record  dropped; DROPPED + 1
-sweep start while CTRL.enable = 0                  ignored, not counted
+sweep start while CTRL.enable = 0                  ignored, not counted; during a capture, an
+                                                   ordinary sample of that capture
 record complete, both range banks owned by the     the job waits for a bank; the record stays in
 gauge unit (stream held back)                      the sweep buffer and later starts are dropped
 bank hand-over vs. spec_ready low                  the bank waits in order; back-pressure never
@@ -173,9 +185,13 @@ reset alone             effect
 ======================  ============================================================================
 core_rst_n              clears every core register, the capture, the job, the bank ownership, the
                         gauge unit and the stream (``spec_valid`` low); the tables keep their
-                        contents; the sample link closes and reopens by handshake; ring accesses
-                        are REFUSED (or TIMEOUT if one was in flight) until the ring side sees
-                        the core live again
+                        contents; the sample link closes and reopens by handshake. The ring
+                        side sees a core reset two ring_clk cycles after it starts. An access
+                        issued after the reset starts but before the ring side has seen it
+                        answers TIMEOUT or, if the reset has already ended, is performed after
+                        it and answers OK. Once the ring side has seen the reset, accesses are
+                        REFUSED (or TIMEOUT if one was in flight) until it sees the core live
+                        again
 smp_rst_n               samples are discarded; a capture in progress is aborted and counted; the
                         rest of the engine runs on
 ring_rst_n              the node forwards nothing and drops the frame in progress; an access
@@ -188,9 +204,11 @@ clock running. After the later of ``smp_rst_n`` and ``core_rst_n`` ends, samples
 are accepted again within 300 ns; a sample or start before then is discarded
 and not counted. After ``ring_rst_n`` rises, a frame whose first byte is
 sampled at the first, second or third rising edge of ``ring_clk`` is dropped;
-from the fourth edge on, frames are handled. After ``core_rst_n`` ends, ring accesses answer OK once the ring side
-has seen the core live, within six ``ring_clk`` cycles. If an access was in flight
-across the core reset, the ring side first waits for that frame's deadline,
+from the fourth edge on, frames are handled. After ``core_rst_n`` ends, ring
+accesses answer OK once the ring side has seen the core live, within six
+``ring_clk`` cycles (300 ns) of the release. If an access was in flight across
+the core reset, the ring side first waits for that frame's deadline, 14
+``ring_clk`` cycles (read) or 16 (write) after the frame's byte 0 arrived,
 answers TIMEOUT and withdraws the request, so the core comes live within six
 cycles after that deadline instead.
 

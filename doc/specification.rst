@@ -27,7 +27,8 @@ A sweep job runs as follows.
    sample (the snapshot).
 3. When the record is complete and a range-buffer bank is free, the engine
    computes ``window_count`` zoom windows of 64 bins each and writes them into
-   that bank.
+   that bank. The first job after a core reset fills range bank 0, and jobs
+   then alternate between the banks.
 4. When all windows are written, the bank is handed to the gauge unit together
    with the snapshot's gauge settings, and the sweep buffer is released for the
    next record.
@@ -39,7 +40,9 @@ being processed) are dropped and counted in ``DROPPED``. A start during a
 capture restarts the capture at the new start sample, counts one abort in
 ``ABORTED`` and takes a new snapshot. While ``CTRL.enable`` is 0 no new capture
 starts; starts are then ignored and not counted, and a capture or job already
-running completes.
+running completes. A start while ``CTRL.enable`` is 0 is an ordinary sample of a
+capture already running. A capture waits for all 4,096 samples. A sample or
+core reset ends one that the resampler leaves unfinished.
 
 Zoom transform
 ~~~~~~~~~~~~~~
@@ -253,7 +256,8 @@ lowers ``req``; the core side then lowers ``ack``. The core side accepts a new
 request only after it has seen ``req`` low since its own reset, so a request left
 high across a core reset is never executed late. The ring side issues no
 request while a synchronized ``core_live`` flag is 0 (the frame gets REFUSED),
-and withdraws a request whose answer has not arrived by the frame's deadline
+and withdraws a request whose answer has not arrived by the frame's deadline,
+14 ``ring_clk`` cycles (read) or 16 (write) after the frame's byte 0 arrived
 (TIMEOUT). A write is applied to the core's registers in a single core cycle
 from the held data, so a ring reset cannot tear it.
 
@@ -861,10 +865,10 @@ figure              meaning                                                    b
 
 With three lanes a window takes 22 passes of 4,098 cycles, 90,156 core cycles.
 
-One run, ``slow_core``, runs the core clock at 29.3 ns. The ring handshake must
-not depend on the clock ratio, and at this ratio an acknowledge raised before
-its answer is held shows at the ring port, which the synchronizer hides at
-85 MHz.
+One run, ``slow_core``, runs the core clock at 29.3 ns. The ring answers in
+time at core clock periods up to 29.3 ns. At this ratio an acknowledge raised
+before its answer is held shows at the ring port, which the synchronizer hides
+at 85 MHz.
 
 Each lane's clock enable is checked at the ``GATE`` pin of its gate cell by a
 monitor (``tb/gate_monitor.sv``) that ``make lane-gating`` binds into its own

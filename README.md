@@ -92,6 +92,7 @@ gating, with each change named against a line of release 1.1's power table
 | lanes | 3 to 5 | 3 | bench |
 | window cycles / passes | <= 4,112 | 90,156 / 22 = 4,098 | bench |
 | passes x lanes | 64 to 66 | 66 | bench |
+| logic cells | about 40,000 (the requirements' estimate; the specification's limit is 80,000) | 63,961 synthesized (`synth_cells` in runs/signoff.csv), 72,056 placed | r23 |
 | macro area | >= 2,091,000 um2 | 2,091,717 um2 | r23 |
 | static IR drop | 3% per rail | 0.20% | r23 |
 | scan | full scan, 8 chains | 8 chains shift on the final netlist (`make scan-sim`), every gate held open by `scan_en` | r23 |
