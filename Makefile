@@ -136,7 +136,7 @@ scan-sim-bad:
 	  awk '{ if ($$7 + 1 != $$10) { print "scan-sim-bad: the chain did not come out one flop short"; exit 1 } }'
 	@echo "scan shift simulation failed the chain with the skipped flop"
 
-.PHONY: clock-trunks clock-trunks-bad clock-slew clock-slew-bad
+.PHONY: clock-trunks clock-trunks-bad clock-slew clock-slew-bad sram-pin-slew sram-pin-slew-bad
 
 # clock trunk rule on the routed database (CLOCK_TRUNKS_ARGS=--guides reads a
 # globally routed one)
@@ -169,33 +169,53 @@ clock-trunks-bad: views
 	  { echo "clock-trunks-bad: the widened met4 straps were not found"; exit 1; }
 	@echo "clock trunk check failed the narrowed trunk $(BAD_TRUNK) and the widened straps"
 
-# slew at every clock-tree pin, at each corner and mode, on extracted parasitics
+# slew at every clock-tree pin, and at every SRAM address and write-mask
+# input, at each corner and mode, on extracted parasitics
 CLOCK_CORNERS = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 CLOCK_MODES = func shift
 CLOCK_SLEW_DIR = $(FLOW_DIR)/clock_slew
-CLOCK_SLEW = CLOCK_SLEW_ODB=$(CLOCK_ODB) CLOCK_SLEW_VIEWS=build/views \
-  openroad -no_init -no_splash -threads $(NUM_CORES) -exit scripts/clock_slew.tcl
+SRAM_PIN_SLEW_DIR = $(FLOW_DIR)/sram_pin_slew
+PIN_SLEW = PIN_SLEW_ODB=$(CLOCK_ODB) PIN_SLEW_VIEWS=build/views \
+  openroad -no_init -no_splash -threads $(NUM_CORES) -exit scripts/pin_slew.tcl
 
-clock-slew: views
-	@mkdir -p $(CLOCK_SLEW_DIR)
-	@rm -f $(CLOCK_SLEW_DIR)/*.spef
+# $(1): pin set, $(2): folder, $(3): the script's message prefix
+define pin_slew_all
+	@mkdir -p $(2)
+	@rm -f $(2)/*.spef
 	@status=0; \
 	for corner in $(CLOCK_CORNERS); do for mode in $(CLOCK_MODES); do \
-	  CLOCK_SLEW_CORNER=$$corner CLOCK_SLEW_MODE=$$mode CLOCK_SLEW_SPEF=$(CLOCK_SLEW_DIR)/$$corner.spef \
-	  CLOCK_SLEW_REPORT=$(CLOCK_SLEW_DIR)/$$corner-$$mode.txt $(CLOCK_SLEW) > $(CLOCK_SLEW_DIR)/$$corner-$$mode.log 2>&1 \
+	  PIN_SLEW_SET=$(1) PIN_SLEW_CORNER=$$corner PIN_SLEW_MODE=$$mode PIN_SLEW_SPEF=$(2)/$$corner.spef \
+	  PIN_SLEW_REPORT=$(2)/$$corner-$$mode.txt $(PIN_SLEW) > $(2)/$$corner-$$mode.log 2>&1 \
 	    || status=1; \
-	  grep '^clock_slew:' $(CLOCK_SLEW_DIR)/$$corner-$$mode.log; \
+	  grep '^$(3):' $(2)/$$corner-$$mode.log; \
 	done; done; exit $$status
+endef
 
-# the check must fail at the slow corner under a limit below the worst slew
-# measured there
+clock-slew: views
+	$(call pin_slew_all,clock_tree,$(CLOCK_SLEW_DIR),clock_slew)
+
+# the SRAM view's default limit of 0.5 ns, which the flow repairs to, held at
+# the address and mask pins that the view itself limits to 0.04 ns
+sram-pin-slew: views
+	$(call pin_slew_all,sram_inputs,$(SRAM_PIN_SLEW_DIR),sram_pin_slew)
+
+# Each check must fail at the slow corner under a limit below the worst slew
+# measured there. $(1): pin set, $(2): folder, $(3): the script's message
+# prefix, $(4): limit, $(5): what the failure line counts
+define pin_slew_bad
+	@mkdir -p $(2)
+	@! PIN_SLEW_SET=$(1) PIN_SLEW_CORNER=ss_100C_1v60 PIN_SLEW_MODE=func PIN_SLEW_LIMIT=$(4) \
+	  PIN_SLEW_SPEF=$(2)/ss_100C_1v60.spef $(PIN_SLEW) > $(2)/bad.log 2>&1
+	@grep '^$(3):' $(2)/bad.log | tail -5
+	@grep -q '^$(3): FAIL ss_100C_1v60 func: [0-9]* $(5) over $(4) ns' $(2)/bad.log
+	@echo "$(3): the check failed the slow corner under a $(4) ns limit"
+endef
+
 clock-slew-bad: views
-	@mkdir -p $(CLOCK_SLEW_DIR)
-	@! CLOCK_SLEW_CORNER=ss_100C_1v60 CLOCK_SLEW_MODE=func CLOCK_SLEW_LIMIT=0.1 \
-	  CLOCK_SLEW_SPEF=$(CLOCK_SLEW_DIR)/ss_100C_1v60.spef $(CLOCK_SLEW) > $(CLOCK_SLEW_DIR)/bad.log 2>&1
-	@grep '^clock_slew:' $(CLOCK_SLEW_DIR)/bad.log | tail -5
-	@grep -q '^clock_slew: FAIL ss_100C_1v60 func: [0-9]* clock-tree pins over 0.1 ns' $(CLOCK_SLEW_DIR)/bad.log
-	@echo "clock slew check failed the slow corner under a 0.1 ns limit"
+	$(call pin_slew_bad,clock_tree,$(CLOCK_SLEW_DIR),clock_slew,0.1,clock-tree pins)
+
+sram-pin-slew-bad: views
+	$(call pin_slew_bad,sram_inputs,$(SRAM_PIN_SLEW_DIR),sram_pin_slew,0.05,SRAM address and mask pins)
 
 # utilization over the notched core of the final database
 UTILIZATION = openroad -no_init -no_splash -threads 1 -exit -python scripts/utilization.py

@@ -538,10 +538,17 @@ less than at the typical corner. Timing figures that rest on an SRAM model
 remain estimates.
 
 Maximum transition is 1.0 ns on data nets and 0.5 ns on clock paths
-(``set_max_transition -clock_path``). The SRAM models limit their input pins to
-0.04 ns, which no driver meets through a wire. Those pins are held to the
-1.0 ns data limit instead and are listed, with this reason, in the sign-off
-configuration.
+(``set_max_transition -clock_path``). The SRAM models limit the address inputs
+of both ports and the write-mask inputs (``addr0``, ``wmask0``, ``addr1``) to
+0.04 ns, which no driver meets through a wire, and every other input to the
+model's default of 0.5 ns. The address and mask inputs are held to that
+0.5 ns instead, at every corner and in both modes. The flow reads a run-time
+copy of the models without the 0.04 ns lines, so placement and every repair
+work to 0.5 ns there, and ``make sram-pin-slew`` reads the slew at each of these
+pins on the final database and fails above 0.5 ns. They are listed, with this
+reason, in the sign-off configuration, because the sign-off command holds a
+listed macro pin to the constraints' 1.0 ns data limit and takes no other
+limit for it.
 
 SRAM read
 ~~~~~~~~~

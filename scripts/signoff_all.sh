@@ -58,7 +58,7 @@ fi
 # project checks and hand-off views
 export SCAN_STAGE=6_final
 for target in four-state four-state-final four-state-bad scan-sim scan-sim-bad clock-trunks clock-trunks-bad \
-  clock-slew clock-slew-bad utilization utilization-bad lane-gating lane-gating-bad lane-gating-netlist \
+  clock-slew clock-slew-bad sram-pin-slew sram-pin-slew-bad utilization utilization-bad lane-gating lane-gating-bad lane-gating-netlist \
   lane-gating-netlist-bad unit-gating unit-gating-bad unit-gating-phase-bad unit-gating-netlist \
   unit-gating-netlist-bad mutant-proof mutant-proof-bad power-table power-table-bad handoff; do
   if [ "$flow_passed" -eq 1 ]; then

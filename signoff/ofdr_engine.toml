@@ -85,7 +85,7 @@ reason = "the scan chains are stitched in the layout, and the RTL leaves scan_in
 # SRAM pins
 [[timing.macro_pin]]
 name = ["*u_macro/addr0*", "*u_macro/wmask0*", "*u_macro/addr1*"]
-reason = "the SRAM view limits its address inputs of both ports and its write-mask inputs to 0.04 ns, which no kit cell meets over a routed net, so they are held to the constraints' 1.0 ns"
+reason = "the SRAM view limits its address inputs of both ports and its write-mask inputs to 0.04 ns, which no kit cell meets over a routed net; sign-off holds them to the constraints' 1.0 ns data limit, and make sram-pin-slew to the view's default of 0.5 ns at every corner and mode"
 
 # power recovery target of release 1.2, on the workload at tt_025C_1v80
 [[goal]]
