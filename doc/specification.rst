@@ -615,7 +615,13 @@ it, fed from the net that feeds the leaf buffer of most of its capture
 registers. Only capture registers on an ungated leaf count, and the stage
 stops where a macro has none. For a gated macro the gate's clock pin is held
 off instead, and the new leaf buffer drives the gate, which drives the macro.
-Every clock port drives its tree from a clkbuf_16 at the pin.
+Every clock port drives its tree from a clkbuf_16 at the pin. The builder
+sizes the trunks with placement parasitics, which read low on long trunk
+nets, so a trunk net with more than 12 stages whose estimate at the slow
+corner reaches 0.35 ns is split after the tree is built: a second buffer of
+the driver's cell, fed from the same net, takes the half of the stages
+farther from the driver, and each of the two buffers stands at the centre of
+its half, so both halves keep the net's depth in the tree.
 Trunk nets get the non-default rule ``clock_trunk``. Global routing keeps
 every net on met1 to met4, because with met5 open to the clocks it also took
 met5 for signal nets over the SRAMs. The trunks' guides are then lifted to

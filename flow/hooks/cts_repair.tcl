@@ -270,6 +270,90 @@ dict for {net trunk} $nets {
 global_connect
 puts "cts: $moved registers moved from trunk nets to leaf buffers, $own leaf buffers added for them"
 
+# Split each trunk net that drives many tree stages with a slow edge. The
+# tree builder sizes its trunks with placement parasitics, and run 23
+# extracted 0.556 ns at ss_100C_1v60, over the 0.5 ns clock limit, at the far
+# stages of two level-4 nets on which one clkbuf_16 drove 17 and 21 stages
+# over 650 to 780 um. The placement estimate at this point read 0.439 and
+# 0.459 ns on them, and 0.529 and 0.500 ns at the end of this stage, once
+# the strap clearance and the antenna diodes below have moved and loaded
+# them; extraction then read up to 0.056 ns more. So a net with more than 12
+# stages whose estimate here reaches 0.35 ns is split. Its stages are cut in
+# two at the median of the longer side of their box. The driver takes the
+# half nearer to it and moves to that half's centre, and a second buffer of
+# its cell, fed from the same net, takes the other half from that half's
+# centre, so both halves stay at the net's depth of the tree.
+set split_loads 12
+set split_slew 0.35
+set split 0
+estimate_parasitics -placement
+dict for {net trunk} [clock_tree_nets] {
+  set driver [$net getFirstOutput]
+  if {!$trunk || $driver eq "NULL"
+    || ![string match sky130_fd_sc_hd__clkbuf_* [[[$driver getInst] getMaster] getName]]} continue
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [$iterm getAvgXY] found x y
+    lappend loads [list $iterm $x $y]
+  }
+  if {[llength $loads] <= $split_loads} continue
+  set slew 0
+  foreach load $loads {
+    set iterm [lindex $load 0]
+    set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    set slew [expr {max($slew, [get_property $pin slew_max])}]
+  }
+  if {$slew < $split_slew} continue
+  set xs [lmap load $loads {lindex $load 1}]
+  set ys [lmap load $loads {lindex $load 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set axis [expr {$width >= $height ? 1 : 2}]
+  set loads [lsort -real -index $axis $loads]
+  set half [expr {[llength $loads] / 2}]
+  set halves [list [lrange $loads 0 [expr {$half - 1}]] [lrange $loads $half end]]
+  set centres {}
+  foreach part $halves {
+    set cx [expr {[tcl::mathop::+ {*}[lmap load $part {lindex $load 1}]] / [llength $part]}]
+    set cy [expr {[tcl::mathop::+ {*}[lmap load $part {lindex $load 2}]] / [llength $part]}]
+    lappend centres [list $cx $cy]
+  }
+  set inst [$driver getInst]
+  lassign [$inst getLocation] x y
+  set near [lmap centre $centres {
+    expr {abs([lindex $centre 0] - $x) + abs([lindex $centre 1] - $y)}
+  }]
+  set own [expr {[lindex $near 0] <= [lindex $near 1] ? 0 : 1}]
+  set other [expr {1 - $own}]
+  set master [$inst getMaster]
+  set feed [stage_input $inst]
+  set buffer [odb::dbInst_create $block $master clkbuf_split_$split]
+  set target [odb::dbNet_create $block clknet_split_$split]
+  $target setSigType CLOCK
+  foreach pin [$buffer getITerms] {
+    if {[$pin isInputSignal]} { $pin connect $feed }
+    if {[$pin isOutputSignal]} { $pin connect $target }
+  }
+  foreach load [lindex $halves $other] {
+    set iterm [lindex $load 0]
+    $iterm disconnect
+    $iterm connect $target
+  }
+  set offset [expr {[$master getWidth] / 2}]
+  lassign [lindex $centres $own] cx cy
+  $inst setLocation [expr {round($cx) - $offset}] [expr {round($cy)}]
+  lassign [lindex $centres $other] cx cy
+  $buffer setLocation [expr {round($cx) - $offset}] [expr {round($cy)}]
+  $buffer setPlacementStatus PLACED
+  puts [format "cts: %s (%d stages over %.1f x %.1f um, estimate %.3f ns) split, %d stages on %s" \
+    [$net getName] [llength $loads] [ord::dbu_to_microns $width] [ord::dbu_to_microns $height] $slew \
+    [llength [lindex $halves $other]] [$buffer getName]]
+  incr split
+}
+global_connect
+puts "cts: $split trunk nets split"
+
 # The global router leaves a net whose pins share one routing tile (15 met2
 # tracks, 6.9 um) to the detailed router on the pin layers, off the trunk
 # layers. Move the driver of each such trunk net two tiles away from its
