@@ -543,9 +543,10 @@ of both ports and the write-mask inputs (``addr0``, ``wmask0``, ``addr1``) to
 0.04 ns, which no driver meets through a wire, and every other input to the
 model's default of 0.5 ns. The address and mask inputs are held to that
 0.5 ns instead, at every corner and in both modes. The flow reads a run-time
-copy of the models without the 0.04 ns lines, so placement and every repair
-work to 0.5 ns there, and ``make sram-pin-slew`` reads the slew at each of these
-pins on the final database and fails above 0.5 ns. They are listed, with this
+copy of the models that gives these pins the model's default 0.5 ns in place
+of the 0.04 ns, so placement and every repair work to 0.5 ns there, and
+``make sram-pin-slew`` reads the slew at each of these pins on the final
+database and fails above 0.5 ns. They are listed, with this
 reason, in the sign-off configuration, because the sign-off command holds a
 listed macro pin to the constraints' 1.0 ns data limit and takes no other
 limit for it.
