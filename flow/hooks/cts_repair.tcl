@@ -540,9 +540,12 @@ dict for {inst boxes} $trunk_pins {
     lappend stuck [$inst getName]
     continue
   }
+  # The cell's box follows it, so the site it now blocks is read after the
+  # move. Read before it and shifted again, the span stood one offset off,
+  # and in run 24 a clock buffer was moved onto a leaf buffer moved earlier.
   move_to_site $inst $box $best $row_orients
-  lassign $best offset shift
-  dict lappend blocked [expr {[$box yMin] + $shift}] [list [expr {[$box xMin] + $offset}] [expr {[$box xMax] + $offset}]]
+  set box [$inst getBBox]
+  dict lappend blocked [$box yMin] [list [$box xMin] [$box xMax]]
   lappend held $inst
 }
 if {[llength $stuck]} {
