@@ -191,7 +191,7 @@ The status column gives what the runs show at the commit of this file; rows P1 t
      - The tree keeps its clkbuf_8 leaf buffers and is held to the 150 ps
        limit, which binds first (about 0.23 ns at the slow corner).
      - signoff ``clocks`` and ``make clock-slew`` on the final database
-     - open: signoff ``clocks`` passes (109.6 ps at tt_025C_1v80), but ``make clock-slew`` finds 0.556 ns at ss_100C_1v60 on two level-4 trunk nets above the leaf buffers (run r23)
+     - signoff ``clocks`` passes (109.8 ps at tt_025C_1v80, run r24); ``make clock-slew`` passes at every corner and mode, worst 0.483 ns at ss_100C_1v60 (run r24), after the tree stage splits long trunk nets; run r23 had 0.556 ns on two level-4 trunk nets
 
 The review also checked and found sound the transform's signs and kernel
 indexing, the word widths, the reads per cycle against the macro ports, the

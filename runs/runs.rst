@@ -30,6 +30,8 @@ r20  measurement          5174056       -         -        -         -         -
 r21  sign-off             eba4243       +1.43     0        +0.070    0         0            71,942     FAIL clocks; 85.9 mW
 r22  detailed route       ab81710       -         -        -         0         -            -          stopped; see r21
 r23  sign-off, release    55fdd36       +1.31     0        +0.089    0         0            72,056     PASS; 85.3 mW; slew open
+r24  sign-off             73bbd99       +1.34     0        +0.081    0         0            71,983     PASS; SRAM pin slew open
+r25  final                5baf622       -         -        -         0         -            -          r23 rebuilt; SRAM pins read
 ===  ===================  ============  ========  =======  ========  ========  ===========  =========  ============================
 
 r03's slack is after the clock tree with propagated clocks; its global route
@@ -49,5 +51,10 @@ one command; r19 ran ``make signoff`` of a046329 in r18's checkout on r18's
 database, with every flow stage up to date but the GDS stream-out (see
 runs/r18_release_1_1.rst). r20 ran no flow: it splits r18's sign-off power
 by class of cell and by unit (see runs/r20_power_baseline.rst).
+r24 ran from a fresh clone of b1b7fef beside the locked files, stopped in
+the clock-tree stage and was resumed in the same checkout at 73bbd99 from
+that stage (see runs/r24_limit_fixes.rst). r25 ran ``make final`` at 5baf622,
+whose flow inputs are 55fdd36's, to measure run r23's database again; its
+figures are from the project's slew checks, not a sign-off run.
 r09's figures are sign-off's, extracted; its
 cells are placed cells with fill left out.

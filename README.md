@@ -12,37 +12,51 @@ long-life grade.
 
 ![routed block](runs/routed.png)
 
-The picture is the routed block of run r23, before the repair stage and fill:
+The picture is the routed block of run r24, before the repair stage and fill:
 SRAMs grey, channels with soft blockages orange, lanes blue, chirp generator
 green, pre- and post-chirp purple, gauge unit orange, ingress and ring teal.
 `runs/placed.png` is the placed block of run r04.
 
 ## Status
 
-Release 1.2 is commit 55fdd36: release 1.1's function, clocks, outline and
-grade, with clock gates on the units and SRAMs that idle most of the time. Run
-r23 built its database from a fresh clone of 55fdd36 beside the locked files,
-with no build folder, as one `make signoff NUM_CORES=8`. `signoff run
-signoff/ofdr_engine.toml` gave **SIGNOFF PASS** (29 passed) in both modes
-(func, shift) at every corner, with the lock compared, nothing on the pending
-list and the power goal among its goals; 26 of the 27 project steps passed
-with their planted failures, and `make clock-slew` failed (below). The command
-exited 2 after 2 h 39 min. `signoff run signoff/ofdr_engine.toml --release` on
-the database gave SIGNOFF PASS with 30 passed, the recorded figures among
-them. See runs/r21_release_1_2.rst.
+The head of the repository builds the database of run r24 (flow inputs of
+commit 73bbd99).
+Release 1.2 (commit 55fdd36, run r23, below) is the last release; the head
+changes only the flow's SRAM views and its clock-tree stage, and
+adds a check. Run r24 built the head's flow from a fresh clone of b1b7fef
+beside the locked files, stopped in the clock-tree stage (DPL-0033, two cells
+moved onto one site), and was resumed in the same checkout at 73bbd99 from
+that stage with `make signoff NUM_CORES=8`. `signoff run
+signoff/ofdr_engine.toml` gave **SIGNOFF PASS** (29 passed) in both modes at
+every corner, with the lock compared and the power goal among its goals
+(85.7 mW); 28 of the 29 project steps passed with their planted failures,
+and `make sram-pin-slew` failed (below). The command exited 2. The
+integration notes give release 1.2's figures (run r23). See
+runs/r24_limit_fixes.rst.
 
-**Release 1.2 is not closed.** The project's clock-slew check (`make
-clock-slew`) fails at ss_100C_1v60: 78 pins on two level-4 trunk nets of
-core_clk (`clknet_4_13_0_core_clk_regs`, `clknet_4_14_0_core_clk_regs`) reach
-0.556 ns against the specification's 0.5 ns, because one clkbuf_16 drives
-about 20 leaf buffers spread over some 700 um on each. Sign-off's own `clocks`
-check, which limits clock-pin slew to 150 ps at tt_025C_1v80, passes
-(109.6 ps), and the other corners are within 0.5 ns. Release 1.1 had 0.371 ns
-at ss. The fix, splitting such a trunk's loads over a second buffer of the same
-level in the clock-tree stage, needs a new clean run and was not made.
+- Clock slew: `make clock-slew` passes at every corner and mode, worst
+  0.483 ns at ss_100C_1v60 (r23: 0.556 ns on 78 pins). The clock-tree stage
+  splits a trunk net with more than 12 stages whose slow-corner estimate
+  reaches 0.35 ns over a second buffer of its cell.
+- SRAM address and write-mask inputs: **open**. `make sram-pin-slew` holds
+  `addr0`, `wmask0` and `addr1` of all nine SRAMs to the view's default
+  0.5 ns at every corner and mode, and fails at ss_100C_1v60 on two
+  chirp-table address pins: `g_copy[1]` `addr0[4]` at 0.725 ns and
+  `addr0[7]` at 0.616 ns (tt_025C_1v80 and ff_n40C_1v95 pass; worst
+  0.430 ns at tt). Run r23's database had five such pins, 0.503 to 0.688 ns
+  (run r25). The flow now works to 0.5 ns on these pins, and the repair
+  stage buffered the two nets, but the antenna repair after its reroute hung
+  33 and 46 diodes on them, 160 to 190 um beyond the macro pin at the die's
+  west edge. One attempt (the views) has been made; the limit is not met and is not
+  signed off.
+- The sign-off command holds these pins to the constraints' 1.0 ns data
+  limit only (its `[[timing.macro_pin]]` entry takes a name and a reason, and
+  an SDC's `set_max_transition` names no pin), so their 0.5 ns rests on the
+  project's check alone. Both items are rows of `signoff/pending`; the
+  tool's row starts with `tool:`.
 
-Sign-off `power` on the bench's `workload` run gives 85.3 mW at
-tt_025C_1v80 against release 1.1's 115.5 mW and the goal of 98.0 mW, which
+At release 1.2 (run r23), sign-off `power` on the bench's `workload` run gave
+85.3 mW at tt_025C_1v80 against release 1.1's 115.5 mW and the goal of 98.0 mW, which
 `signoff/ofdr_engine.toml` holds as a `[[goal]]` on `power_mw`. The cells
 other than the SRAMs' fixed 4 mW each went from 79.5 to 49.3 mW:
 
@@ -69,56 +83,62 @@ gating, with each change named against a line of release 1.1's power table
 | die polygon (um) | (0, 0) (0, 2115.40) (1903.86, 2115.40) (1903.86, 1375.01) (3173.10, 1375.01) (3173.10, 0), release 1.1's, held by `FLOORPLAN_DIE_HEIGHT` |
 | bounding box | 3,173.10 x 2,115.40 um = 6,712,376 um2 (the specification's limit is 6,712,400 um2) |
 | notched core | 5,553,792 um2 |
-| utilization | 44.8% at the floorplan, 47.7% routed (r23), against 45.1% and 47.9% in release 1.1 |
+| utilization | 44.8% at the floorplan, 47.7% routed (r24, as in r23), against 45.1% and 47.9% in release 1.1 |
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| power (tt_025C_1v80, workload) | goal 98.0 mW | 85.3 mW | r23 |
-| core clock at ss_100C_1v60 | 85 MHz, WNS >= 0 | +1.31 ns setup, extracted, signoff (func; +17.23 ns in shift) | r23 |
-| hold at ff_n40C_1v95 | >= 0 | +0.089 ns, extracted, signoff (+0.39 ns at ss_100C_1v60) | r23 |
-| global-route overflow | 0 | 0 (14.48% of resources) | r23 |
-| detailed route | 0 faults | 0 (signoff `routing`); main pass 0 faults | r23 |
-| antenna | 0 | 0 (signoff `antenna`) | r23 |
-| DRC / LVS | clean | 0 markers / clean (SRAMs as black boxes) | r23 |
+| power (tt_025C_1v80, workload) | goal 98.0 mW | 85.7 mW (85.3 mW in r23) | r24 |
+| core clock at ss_100C_1v60 | 85 MHz, WNS >= 0 | +1.34 ns setup, extracted, signoff (func; +17.46 ns in shift) | r24 |
+| hold at ff_n40C_1v95 | >= 0 | +0.081 ns, extracted, signoff (+0.32 ns at ss_100C_1v60; r23 +0.089 ns) | r24 |
+| global-route overflow | 0 | 0 (14.66% of resources) | r24 |
+| detailed route | 0 faults | 0 (signoff `routing`); main pass 0 faults | r24 |
+| antenna | 0 | 0 (signoff `antenna`) | r24 |
+| DRC / LVS | clean | 0 markers / clean (SRAMs as black boxes) | r24 |
 | setup / hold uncertainty | 0.35 / 0.05 ns | applied | flow/constraints |
 | cell derate (long-life) | 5% OCV x 4% end of life | 1.092 / 0.95 | flow/grade |
 | SRAM late derate | typical-only model | 1.984 (ss/tt 1.816 x 1.092) | flow/grade |
-| max transition data / clock | 1.0 / 0.5 ns | signoff `electrical` and `clocks` pass (clock slew 109.6 ps at tt, limit 150); **open**: 0.556 ns at ss_100C_1v60 on 78 pins of two trunk nets (`make clock-slew` fails), at most 0.342 ns at tt_025C_1v80 and less at ff_n40C_1v95 | r23 |
-| port registers near the mean clock arrival | 0.5 ns in func (with macros) | 0.145 ns at ss_100C_1v60 in func (the 35 `spec_` registers); 0.534 ns in shift against 1.5 ns (signoff `clocks`) | r23 |
-| clock trunks on met4/met5, double width | no exceptions | 174 trunk nets, all on met4/met5 at 2x width, no shape of 11,436 closer to a strap than the rule; 785 leaf nets on met1 to met4 (`make clock-trunks`) | r23 |
-| clock skew (core, slow corner) | reported | 1.06 ns (signoff figure; 0.42 ns in release 1.1, the gated subtrees arrive later) | r23 |
+| max transition data / clock | 1.0 / 0.5 ns | signoff `electrical` and `clocks` pass (clock slew 109.8 ps at tt, limit 150); `make clock-slew` passes at every corner and mode, worst 0.483 ns at ss_100C_1v60 (r23: 0.556 ns) | r24 |
+| SRAM `addr0`, `wmask0`, `addr1` | 0.5 ns (the view's default; the view's 0.04 ns is met by no cell) | **open**: 0.725 and 0.616 ns at ss_100C_1v60 on two chirp-table address pins (`make sram-pin-slew` fails), at most 0.430 ns at tt_025C_1v80; sign-off holds these pins to 1.0 ns only (`tool:` row) | r24 |
+| port registers near the mean clock arrival | 0.5 ns in func (with macros) | 0.213 ns at ss_100C_1v60 in func (the 35 `spec_` registers); 0.555 ns in shift against 1.5 ns (signoff `clocks`) | r24 |
+| clock trunks on met4/met5, double width | no exceptions | 177 trunk nets on met4/met5 at 2x width, 790 leaf nets on the signal layers (clock-tree stage); no shape of 11,739 closer to a strap than the rule (`make clock-trunks`) | r24 |
+| clock skew (core, slow corner) | reported | 1.31 ns (signoff figure; 1.06 ns in r23, 0.42 ns in release 1.1, the gated subtrees arrive later) | r24 |
 | input delay, samples / output delay, spectrum / ring I/O | 6.4 / 5.9 / 22.5 ns | set | flow/constraints |
 | outline | 1.5:1, notch 40% x 35% | release 1.1's 3,173.10 x 2,115.40 um, notch 1,269.2 x 740.4 um | floorplan check |
 | lanes | 3 to 5 | 3 | bench |
 | window cycles / passes | <= 4,112 | 90,156 / 22 = 4,098 | bench |
 | passes x lanes | 64 to 66 | 66 | bench |
-| logic cells | about 40,000 (the requirements' estimate; the specification's limit is 80,000) | 63,961 synthesized (`synth_cells` in runs/signoff.csv), 72,056 placed | r23 |
-| macro area | >= 2,091,000 um2 | 2,091,717 um2 | r23 |
-| static IR drop | 3% per rail | 0.20% | r23 |
-| scan | full scan, 8 chains | 8 chains shift on the final netlist (`make scan-sim`), every gate held open by `scan_en` | r23 |
-| four-state after reset | no unknown control output | passes on the synthesized and the final netlist | r23 |
-| bench | 12 runs, all pass | 12 pass, RTL and both netlists | r23 (signoff `bench`, `gatesim`) |
-| coverage | 90% lines and branches | 100% lines, 99.0% branches | r23 |
-| mutants | 26 of 30, 14 of 20 control | 26 of 30, 20 of 20 (four survivors, listed below) | r23 |
-| clock gating | idle lanes and units gated | lane gates (`make lane-gating`), ten unit gates and seven SRAM gates (`make unit-gating`, open fraction, selected-only SRAM edges, clock phase) on the RTL and the final netlist, each with its stuck-enable plant | r23 |
-| hand-off views | GDS, LEF, netlists, Liberty and SPEF per corner, SDC per mode and corner | `make handoff` with its checks | r23 |
-| sign-off, both modes | SIGNOFF PASS | SIGNOFF PASS (29 passed, lock and power goal included; frozen, rebuilt, levels, faults and record not applicable) | r23 at 55fdd36 |
-| release | nothing open | SIGNOFF PASS with `--release` (30 passed, record 20 of 20); the release bars do not cover the project's steps, and `make clock-slew` is open | r23 at 55fdd36 |
+| logic cells | about 40,000 (the requirements' estimate; the specification's limit is 80,000) | 63,961 synthesized (`synth_cells` in runs/signoff.csv), 71,983 placed | r24 |
+| macro area | >= 2,091,000 um2 | 2,091,717 um2 | r24 |
+| static IR drop | 3% per rail | 0.20% | r24 |
+| scan | full scan, 8 chains | 8 chains shift on the final netlist (`make scan-sim`), every gate held open by `scan_en` | r24 |
+| four-state after reset | no unknown control output | passes on the synthesized and the final netlist | r24 |
+| bench | 12 runs, all pass | 12 pass, RTL and both netlists | r24 (signoff `bench`, `gatesim`) |
+| coverage | 90% lines and branches | 100% lines, 99.0% branches | r24 |
+| mutants | 26 of 30, 14 of 20 control | 26 of 30, 20 of 20 (four survivors, listed below) | r24 |
+| clock gating | idle lanes and units gated | lane gates (`make lane-gating`), ten unit gates and seven SRAM gates (`make unit-gating`, open fraction, selected-only SRAM edges, clock phase) on the RTL and the final netlist, each with its stuck-enable plant | r24 |
+| hand-off views | GDS, LEF, netlists, Liberty and SPEF per corner, SDC per mode and corner | `make handoff` with its checks | r24 |
+| sign-off, both modes | SIGNOFF PASS | SIGNOFF PASS (29 passed, lock and power goal included; frozen, rebuilt, levels, faults and record not applicable); `make signoff` 28 of 29 steps, `make sram-pin-slew` fails | r24 at 73bbd99 |
+| release | nothing open | not run on r24; at release 1.2, SIGNOFF PASS with `--release` (30 passed, record 20 of 20) | r23 at 55fdd36 |
 
 Every timing figure that rests on the SRAM models is an estimate, because the
 kit's SRAM Liberty is typical only, and so is the SRAMs' power.
 
-CI (`.ci/run` with an empty HOME, in a fresh clone) passed at the release
-commit 55fdd36: 8 of 8 steps in 27 minutes at 4 jobs (and at eba4243 before
-it). The records commit that follows changes only documents, run records,
-`runs/signoff.csv` and `signoff/pending`, and CI was not run on it.
+CI (`.ci/run` with an empty HOME, in a fresh clone) passed at 73bbd99, the
+commit that run r24 finished at: 8 of 8 steps in 40 minutes at 4 jobs (and at
+b1b7fef before it, 37 minutes, and at the release commit 55fdd36). The
+records commit that follows changes only documents, run records,
+`runs/signoff.csv`, `runs/routed.png` and `signoff/pending`, and CI was not
+run on it.
 
 ### Open and known weaknesses
 
-- Clock slew at ss_100C_1v60 is 0.556 ns on 78 pins of two level-4 trunk
-  nets, over the specification's 0.5 ns (see Status). It is listed in
-  `signoff/pending` as the project's own row.
-- Hold at ff_n40C_1v95 is +0.089 ns; the repair stage repairs hold to a
+- Two chirp-table SRAM address pins reach 0.725 and 0.616 ns at
+  ss_100C_1v60 against 0.5 ns (see Status); `make sram-pin-slew` fails, and
+  the item is a row of `signoff/pending`. The sign-off command cannot hold
+  these pins to 0.5 ns (the `tool:` row), so that limit rests on the
+  project's check.
+- `signoff run --release` was not run on run r24's database.
+- Hold at ff_n40C_1v95 is +0.081 ns (r23: +0.089 ns); the repair stage repairs hold to a
   margin of 0.05 ns on the extracted database, so that margin is all the flow
   keeps.
 - Four mutants survive the sign-off command's mutant check (26 of 30 caught,
@@ -219,7 +239,8 @@ signoff/ofdr_engine.toml --record` (which renews `runs/signoff.csv`), then the
 project's own checks, each with its planted failure: the four-state
 simulations, the scan shift simulation of all 8 chains, the clock-trunk
 listing with the spacing to the supply straps, the clock slew at every corner
-and mode, utilization over the notched core, the lane clock-gating bench on
+and mode, the slew at every SRAM address and write-mask input at every corner
+and mode (`make sram-pin-slew`), utilization over the notched core, the lane clock-gating bench on
 the RTL and on the final netlist (`make lane-gating`, `make
 lane-gating-netlist`), the unit and SRAM clock-gate monitors on both (`make
 unit-gating`, `make unit-gating-netlist`, with the stuck-enable and
