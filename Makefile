@@ -102,8 +102,9 @@ check-floorplan:
 
 # the check must fail on the deliberately bad floorplan, for the planted faults
 BAD_FLOORPLAN = tests/cases/floorplan_bad
-BAD_FAULTS = 'FAIL setting signal layers' 'FAIL outline notch' 'FAIL macro u_window_table pins face the logic' \
-  'FAIL pin sides: 1 misplaced: smp_clk on west' 'FAIL supply VPWR'
+BAD_FAULTS = 'FAIL setting signal layers' 'FAIL outline notch' 'FAIL macro u_window_table read pins face the logic' \
+  'FAIL macro u_chirp_table address pins face the logic' 'FAIL pin sides: 1 misplaced: smp_clk on west' \
+  'FAIL supply VPWR'
 
 check-floorplan-bad: views
 	@mkdir -p $(FLOW_DIR)

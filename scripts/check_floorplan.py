@@ -192,28 +192,36 @@ for inst in macros:
           f"flush on {', '.join(flush)}" if flush else
           f"nearest core edge {min(sides.values()):.2f} um away")
 
-    # port-0 read data pins face the logic: open core beyond them, not the flush edge
-    pins = []
-    for iterm in inst.getITerms():
-        if iterm.getMTerm().getName().startswith("dout0"):
-            box = iterm.getBBox()
-            pins.append((um(box.xMin() + box.xMax()) / 2, um(box.yMin() + box.yMax()) / 2))
-    if not pins:
-        check(f"macro {name} pins face the logic", False, "no dout0 pins found")
-        continue
-    px = sum(p[0] for p in pins) / len(pins)
-    py = sum(p[1] for p in pins) / len(pins)
-    side = min((("west", px - x0), ("east", x1 - px), ("south", py - y0), ("north", y1 - py)),
-               key=lambda item: item[1])[0]
-    step = 30.0
-    probe = {"west": (x0 - step, py), "east": (x1 + step, py),
-             "south": (px, y0 - step), "north": (px, y1 + step)}[side]
-    open_core = inside(core, *probe) and not any(
-        b[0] <= probe[0] <= b[2] and b[1] <= probe[1] <= b[3] for b in boxes.values())
-    check(f"macro {name} pins face the logic", open_core and side not in flush,
-          f"read pins on the {side} side, "
-          + ("open core beyond them" if open_core else "no open core beyond them")
-          + (", which is the flush side" if side in flush else ""))
+    # Port-0 read data pins, and port-0 address and control pins, face the
+    # logic: open core beyond the edge that holds most of them, not the flush
+    # edge. Pins on a flush edge are reached only through the core margin,
+    # where no buffer or antenna diode can stand.
+    for label, prefixes in (("read pins", ("dout0",)), ("address pins", ("addr0", "csb0", "web0"))):
+        pins = []
+        for iterm in inst.getITerms():
+            if iterm.getMTerm().getName().startswith(prefixes):
+                box = iterm.getBBox()
+                px, py = um(box.xMin() + box.xMax()) / 2, um(box.yMin() + box.yMax()) / 2
+                side = min((("west", px - x0), ("east", x1 - px), ("south", py - y0), ("north", y1 - py)),
+                           key=lambda item: item[1])[0]
+                pins.append((side, px, py))
+        if not pins:
+            check(f"macro {name} {label} face the logic", False, f"no {' or '.join(prefixes)} pins found")
+            continue
+        sides = [pin[0] for pin in pins]
+        side = max(sorted(set(sides)), key=sides.count)
+        on_side = [pin for pin in pins if pin[0] == side]
+        px = sum(pin[1] for pin in on_side) / len(on_side)
+        py = sum(pin[2] for pin in on_side) / len(on_side)
+        step = 30.0
+        probe = {"west": (x0 - step, py), "east": (x1 + step, py),
+                 "south": (px, y0 - step), "north": (px, y1 + step)}[side]
+        open_core = inside(core, *probe) and not any(
+            b[0] <= probe[0] <= b[2] and b[1] <= probe[1] <= b[3] for b in boxes.values())
+        check(f"macro {name} {label} face the logic", open_core and side not in flush,
+              f"{len(on_side)} of {len(pins)} on the {side} side, "
+              + ("open core beyond them" if open_core else "no open core beyond them")
+              + (", which is the flush side" if side in flush else ""))
 
 # spacing between macros
 for index, first in enumerate(macros):

@@ -270,10 +270,15 @@ for macro, orient in ((sweep[0], "MY"), (sweep[1], "R0")):
     x += macro.size()[0] + channel
 gap("sweep 1 to the notch", core_notch_x - sweep[1].box()[2], 2 * channel)
 
-# west strip: tables stacked from the south-west corner, pins north
+# west strip: tables stacked from the south-west corner, data pins north and
+# port-0 address and control pins east, toward the logic
 # Turned tables put their met4 pins on a side edge, where the router left
 # hundreds of met4 spacing faults at the pin ends, so the tables stay upright
 # and the free height is shared out between the channels that their pins face.
+# R180, not MX: in MX the address pins face the core margin, where no buffer
+# or antenna diode can stand, and run 24's antenna repair hung its diodes on
+# two chirp-table address nets 160 to 190 um beyond the pins (0.725 ns at
+# ss_100C_1v60 against the 0.5 ns limit).
 west = [window, chirp[0], chirp[1]]
 west_top = sweep[0].box()[1] - channel
 
@@ -283,7 +288,7 @@ def stack_west(stack):
     free = sweep[0].box()[1] - core_y0 - sum(macro.size()[1] for macro in stack)
     spacing = max(channel, (free - strap_pitch) / len(stack))
     for position, macro in enumerate(stack):
-        macro.orient = "MX"
+        macro.orient = "R180"
         macro.x = on_grid(core_x0)
         if position == 0:
             flush_bottom(macro, core_y0)

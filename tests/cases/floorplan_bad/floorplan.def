@@ -6,8 +6,9 @@ UNITS DISTANCE MICRONS 1000 ;
 DIEAREA ( 0 0 ) ( 1500000 1000000 ) ;
 ROW ROW_0 unithd 20240 21760 N DO 3173 BY 1 STEP 460 0 ;
 ROW ROW_1 unithd 20240 975520 FS DO 3173 BY 1 STEP 460 0 ;
-COMPONENTS 1 ;
+COMPONENTS 2 ;
 - u_window_table sky130_sram_1kbyte_1rw1r_32x256_8 + FIXED ( 520240 21760 ) N ;
+- u_chirp_table sky130_sram_1kbyte_1rw1r_32x256_8 + FIXED ( 20240 500000 ) FS ;
 END COMPONENTS
 PINS 2 ;
 - smp_clk + NET smp_clk + DIRECTION INPUT + USE SIGNAL
