@@ -381,14 +381,23 @@ sweep buffer 2    south edge, 60 um west of sweep buffer 3   R180         data p
 sweep buffer 3    south edge, south-east corner              MX           the read mux sits between the two pairs
 range buffer 0    south edge, 60 um east of the west column  R180         data pins north to the post-chirp and gauge unit
 range buffer 1    south edge, 60 um east of range buffer 0   MX           address pins west, toward range buffer 0
-window table      west edge, south-west corner               MYR90        data pins east to the gauge unit, address pins north
-chirp table 0     west edge, 60 um above the window table    R90          data pins east to the chirp generator, address south
-chirp table 1     west edge, 60 um above chirp table 0       R90          the lane chain's head stands beside it
+window table      west edge, south-west corner               R180         data pins north to the gauge unit, address pins east
+chirp table 0     west edge, above the window table          R180         data pins north, address pins east to the chirp generator
+chirp table 1     west edge, above chirp table 0             R180         the lane chain's head stands beside it
 ================  =========================================  ===========  =====================================================
 
 No macro stands on the east edge under the notch, where the ingress and the
 pre-chirp are placed. The ring node stands at the west edge and loads all three
 tables.
+
+The three tables of the west edge stand upright. Turned, they would put their
+met4 pins on a side edge, where the router left hundreds of met4 spacing faults
+at the pin ends. Upright in R180, their port-0 address and control pins face
+east to the logic (the window table's face the channel beside range buffer 0),
+and their port-1 tie-offs face the core margin. In MX the address pins would
+face the margin, where no buffer or antenna diode can stand within 130 um of
+them. The floorplan check holds the read pins and the address pins of every
+macro to open core.
 
 Spacing and rows
 ~~~~~~~~~~~~~~~~
@@ -415,24 +424,24 @@ box, before the moves onto the edge grid:
 strip                       needs (um)                                           available (um)        margin (um)
 ==========================  ===================================================  ====================  =====================
 north, west of the notch    2 x 683.10 + 60 = 1,426.2                            0.6 W - 40 = 1,878.2  452, beside the notch
-west, below sweep buffer 0  3 x 479.78 + 2 x 60 = 1,559.3                        H - 516.54 = 1,614.8  55.4
-south                       397.50 + 2 x 479.78 + 2 x 683.10 + 3 x 60 = 2,903.3  W - 40 = 3,157.0      254, the spectrum gap
+west, below sweep buffer 0  3 x 397.50 + 2 x 60 = 1,312.5                        H - 516.54 = 1,614.8  302.3
+south                       479.78 + 2 x 479.78 + 2 x 683.10 + 3 x 60 = 2,985.5  W - 40 = 3,157.0      171.5, the spectrum gap
 ==========================  ===================================================  ====================  =====================
 
 The west strip runs from the core's south edge to 60 um below sweep buffer 0,
-and its turned macros are 479.78 um tall. The south strip starts beside the
-west column, which is 397.50 um wide once turned.
+and its upright tables are 397.50 um tall. The south strip starts beside the
+west column, which is 479.78 um wide.
 
-The west strip has the least margin, and it must also absorb the grid moves of
-its three tables and of sweep buffer 0, up to 27.6 um together. Below about
-0.38 mm2 of cells it may no longer hold three tables, and the floorplan script
-decides from the gaps after the moves. The window table then moves
+The south strip has the least margin. The west strip must also absorb the
+grid moves of its three tables and of sweep buffer 0, up to 27.6 um together.
+Should it no longer hold three tables after the moves, which the floorplan
+script decides from the gaps, the window table moves
 to the east edge, flush under the notch, in MXR90 (data pins west to the logic,
 address pins south), about 420 um above sweep buffer 3. Its reads reach the
 gauge unit through extra pipeline registers.
 
-At the released outline the north, west and south strips have 437.7, 39.5
-and 229.8 um of margin (0.6 W - 40 = 1,863.9 um, H - 516.54 = 1,598.9 um and
+At the released outline the north, west and south strips have 437.7, 286.4
+and 147.6 um of margin (0.6 W - 40 = 1,863.9 um, H - 516.54 = 1,598.9 um and
 W - 40 = 3,133.1 um). The west strip's margin still covers the 27.6 um of grid
 moves, and the window table stays in the west column.
 
