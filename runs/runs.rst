@@ -32,6 +32,7 @@ r22  detailed route       ab81710       -         -        -         0         -
 r23  sign-off, release    55fdd36       +1.31     0        +0.089    0         0            72,056     PASS; 85.3 mW; slew open
 r24  sign-off             73bbd99       +1.34     0        +0.081    0         0            71,983     PASS; SRAM pin slew open
 r25  final                5baf622       -         -        -         0         -            -          r23 rebuilt; SRAM pins read
+r26  sign-off, release    70bc7bf       +1.26     0        +0.075    0         0            71,979     PASS; west tables in R180
 ===  ===================  ============  ========  =======  ========  ========  ===========  =========  ============================
 
 r03's slack is after the clock tree with propagated clocks; its global route
@@ -56,5 +57,8 @@ the clock-tree stage and was resumed in the same checkout at 73bbd99 from
 that stage (see runs/r24_limit_fixes.rst). r25 ran ``make final`` at 5baf622,
 whose flow inputs are 55fdd36's, to measure run r23's database again; its
 figures are from the project's slew checks, not a sign-off run.
+r26 ran from a fresh clone of 70bc7bf beside the locked files as one
+command, and ``--release`` in the same checkout after it (see
+runs/r26_table_orientation.rst).
 r09's figures are sign-off's, extracted; its
 cells are placed cells with fill left out.

@@ -12,48 +12,47 @@ long-life grade.
 
 ![routed block](runs/routed.png)
 
-The picture is the routed block of run r24, before the repair stage and fill:
+The picture is the routed block of run r26, before the repair stage and fill:
 SRAMs grey, channels with soft blockages orange, lanes blue, chirp generator
 green, pre- and post-chirp purple, gauge unit orange, ingress and ring teal.
 `runs/placed.png` is the placed block of run r04.
 
 ## Status
 
-The head of the repository builds the database of run r24 (flow inputs of
-commit 73bbd99).
+The head of the repository builds the database of run r26 (flow inputs of
+commit 70bc7bf).
 Release 1.2 (commit 55fdd36, run r23, below) is the last release; the head
-changes only the flow's SRAM views and its clock-tree stage, and
-adds a check. Run r24 built the head's flow from a fresh clone of b1b7fef
-beside the locked files, stopped in the clock-tree stage (DPL-0033, two cells
-moved onto one site), and was resumed in the same checkout at 73bbd99 from
-that stage with `make signoff NUM_CORES=8`. `signoff run
-signoff/ofdr_engine.toml` gave **SIGNOFF PASS** (29 passed) in both modes at
-every corner, with the lock compared and the power goal among its goals
-(85.7 mW); 28 of the 29 project steps passed with their planted failures,
-and `make sram-pin-slew` failed (below). The command exited 2. The
-integration notes give release 1.2's figures (run r23). See
+changes the flow's SRAM views, its clock-tree stage and the orientation of
+the three west tables, and adds checks. Run r26 ran `make signoff
+NUM_CORES=8` in a fresh clone of 70bc7bf beside the locked files, with no
+build folder. `signoff run signoff/ofdr_engine.toml` gave **SIGNOFF PASS**
+(29 passed) in both modes at every corner, with the lock compared and the
+power goal among its goals (85.6 mW). All 29 steps of `make signoff` passed
+with their planted failures, and the command exited 0. `signoff run
+--release` on the same database in its checkout gave SIGNOFF PASS (30
+passed, record 20 of 20). The integration notes give release 1.2's figures
+(run r23). See runs/r26_table_orientation.rst and
 runs/r24_limit_fixes.rst.
 
-- Clock slew: `make clock-slew` passes at every corner and mode, worst
-  0.483 ns at ss_100C_1v60 (r23: 0.556 ns on 78 pins). The clock-tree stage
-  splits a trunk net with more than 12 stages whose slow-corner estimate
-  reaches 0.35 ns over a second buffer of its cell.
-- SRAM address and write-mask inputs: **open**. `make sram-pin-slew` holds
-  `addr0`, `wmask0` and `addr1` of all nine SRAMs to the view's default
-  0.5 ns at every corner and mode, and fails at ss_100C_1v60 on two
-  chirp-table address pins: `g_copy[1]` `addr0[4]` at 0.725 ns and
-  `addr0[7]` at 0.616 ns (tt_025C_1v80 and ff_n40C_1v95 pass; worst
-  0.430 ns at tt). Run r23's database had five such pins, 0.503 to 0.688 ns
-  (run r25). The flow now works to 0.5 ns on these pins, and the repair
-  stage buffered the two nets, but the antenna repair after its reroute hung
-  33 and 46 diodes on them, 160 to 190 um beyond the macro pin at the die's
-  west edge. One attempt (the views) has been made; the limit is not met and is not
-  signed off.
+- SRAM address and write-mask inputs: `make sram-pin-slew` holds `addr0`,
+  `wmask0` and `addr1` of all nine SRAMs to the view's default 0.5 ns at
+  every corner and mode, and passes: worst 0.444 ns at ss_100C_1v60
+  (`g_copy[1]` `addr0[4]`), 0.271 ns at tt_025C_1v80. The flow works to
+  0.5 ns on these pins (its copy of the views), and the window table and
+  both chirp tables stand in R180, so that their address and control pins
+  face the logic and not the core margin, where run r24's antenna diodes
+  stood 160 to 190 um beyond two such pins (0.725 and 0.616 ns). The
+  floorplan check holds every macro's address pins to open core.
 - The sign-off command holds these pins to the constraints' 1.0 ns data
   limit only (its `[[timing.macro_pin]]` entry takes a name and a reason, and
   an SDC's `set_max_transition` names no pin), so their 0.5 ns rests on the
-  project's check alone. Both items are rows of `signoff/pending`; the
-  tool's row starts with `tool:`.
+  project's check alone, and is not signed off by the command. That is the
+  `tool:` row of `signoff/pending`; `signoff help timing`, read again at
+  run r26, still gives the entry no limit.
+- Clock slew: `make clock-slew` passes at every corner and mode, worst
+  0.432 ns at ss_100C_1v60. The clock-tree stage splits a trunk net with
+  more than 12 stages whose slow-corner estimate reaches 0.35 ns over a
+  second buffer of its cell (six nets in r26).
 
 At release 1.2 (run r23), sign-off `power` on the bench's `workload` run gave
 85.3 mW at tt_025C_1v80 against release 1.1's 115.5 mW and the goal of 98.0 mW, which
@@ -83,62 +82,61 @@ gating, with each change named against a line of release 1.1's power table
 | die polygon (um) | (0, 0) (0, 2115.40) (1903.86, 2115.40) (1903.86, 1375.01) (3173.10, 1375.01) (3173.10, 0), release 1.1's, held by `FLOORPLAN_DIE_HEIGHT` |
 | bounding box | 3,173.10 x 2,115.40 um = 6,712,376 um2 (the specification's limit is 6,712,400 um2) |
 | notched core | 5,553,792 um2 |
-| utilization | 44.8% at the floorplan, 47.7% routed (r24, as in r23), against 45.1% and 47.9% in release 1.1 |
+| utilization | 44.8% at the floorplan, 47.7% routed (r26, as in r23), against 45.1% and 47.9% in release 1.1 |
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| power (tt_025C_1v80, workload) | goal 98.0 mW | 85.7 mW (85.3 mW in r23) | r24 |
-| core clock at ss_100C_1v60 | 85 MHz, WNS >= 0 | +1.34 ns setup, extracted, signoff (func; +17.46 ns in shift) | r24 |
-| hold at ff_n40C_1v95 | >= 0 | +0.081 ns, extracted, signoff (+0.32 ns at ss_100C_1v60; r23 +0.089 ns) | r24 |
-| global-route overflow | 0 | 0 (14.66% of resources) | r24 |
-| detailed route | 0 faults | 0 (signoff `routing`); main pass 0 faults | r24 |
-| antenna | 0 | 0 (signoff `antenna`) | r24 |
-| DRC / LVS | clean | 0 markers / clean (SRAMs as black boxes) | r24 |
+| power (tt_025C_1v80, workload) | goal 98.0 mW | 85.6 mW (85.3 mW in r23) | r26 |
+| core clock at ss_100C_1v60 | 85 MHz, WNS >= 0 | +1.26 ns setup, extracted, signoff (func; +17.56 ns in shift; r24 +1.34 ns) | r26 |
+| hold at ff_n40C_1v95 | >= 0 | +0.075 ns, extracted, signoff (+0.43 ns at ss_100C_1v60; r24 +0.081 ns, r23 +0.089 ns) | r26 |
+| global-route overflow | 0 | 0 (14.78% of resources) | r26 |
+| detailed route | 0 faults | 0 (signoff `routing`); main pass 0 faults | r26 |
+| antenna | 0 | 0 (signoff `antenna`) | r26 |
+| DRC / LVS | clean | 0 markers / clean (SRAMs as black boxes) | r26 |
 | setup / hold uncertainty | 0.35 / 0.05 ns | applied | flow/constraints |
 | cell derate (long-life) | 5% OCV x 4% end of life | 1.092 / 0.95 | flow/grade |
 | SRAM late derate | typical-only model | 1.984 (ss/tt 1.816 x 1.092) | flow/grade |
-| max transition data / clock | 1.0 / 0.5 ns | signoff `electrical` and `clocks` pass (clock slew 109.8 ps at tt, limit 150); `make clock-slew` passes at every corner and mode, worst 0.483 ns at ss_100C_1v60 (r23: 0.556 ns) | r24 |
-| SRAM `addr0`, `wmask0`, `addr1` | 0.5 ns (the view's default; the view's 0.04 ns is met by no cell) | **open**: 0.725 and 0.616 ns at ss_100C_1v60 on two chirp-table address pins (`make sram-pin-slew` fails), at most 0.430 ns at tt_025C_1v80; sign-off holds these pins to 1.0 ns only (`tool:` row) | r24 |
-| port registers near the mean clock arrival | 0.5 ns in func (with macros) | 0.213 ns at ss_100C_1v60 in func (the 35 `spec_` registers); 0.555 ns in shift against 1.5 ns (signoff `clocks`) | r24 |
-| clock trunks on met4/met5, double width | no exceptions | 177 trunk nets on met4/met5 at 2x width, 790 leaf nets on the signal layers (clock-tree stage); no shape of 11,739 closer to a strap than the rule (`make clock-trunks`) | r24 |
-| clock skew (core, slow corner) | reported | 1.31 ns (signoff figure; 1.06 ns in r23, 0.42 ns in release 1.1, the gated subtrees arrive later) | r24 |
+| max transition data / clock | 1.0 / 0.5 ns | signoff `electrical` and `clocks` pass (clock slew 107.0 ps at tt, limit 150); `make clock-slew` passes at every corner and mode, worst 0.432 ns at ss_100C_1v60 (r24: 0.483 ns, r23: 0.556 ns) | r26 |
+| SRAM `addr0`, `wmask0`, `addr1` | 0.5 ns (the view's default; the view's 0.04 ns is met by no cell) | `make sram-pin-slew` passes at every corner and mode: worst 0.444 ns at ss_100C_1v60, 0.271 ns at tt_025C_1v80 (r24: 0.725 ns at ss); sign-off holds these pins to 1.0 ns only, so the 0.5 ns is not signed off by the command (`tool:` row) | r26 |
+| port registers near the mean clock arrival | 0.5 ns in func (with macros) | 0.106 ns at ss_100C_1v60 in func (the 35 `spec_` registers); 0.675 ns in shift against 1.5 ns (signoff `clocks`) | r26 |
+| clock trunks on met4/met5, double width | no exceptions | 173 trunk nets on met4/met5 at 2x width, 812 leaf nets on the signal layers (clock-tree stage); no shape of 11,750 closer to a strap than the rule (`make clock-trunks`) | r26 |
+| clock skew (core, slow corner) | reported | 1.34 ns (signoff figure; 1.31 ns in r24, 1.06 ns in r23, 0.42 ns in release 1.1, the gated subtrees arrive later) | r26 |
 | input delay, samples / output delay, spectrum / ring I/O | 6.4 / 5.9 / 22.5 ns | set | flow/constraints |
 | outline | 1.5:1, notch 40% x 35% | release 1.1's 3,173.10 x 2,115.40 um, notch 1,269.2 x 740.4 um | floorplan check |
 | lanes | 3 to 5 | 3 | bench |
 | window cycles / passes | <= 4,112 | 90,156 / 22 = 4,098 | bench |
 | passes x lanes | 64 to 66 | 66 | bench |
-| logic cells | about 40,000 (the requirements' estimate; the specification's limit is 80,000) | 63,961 synthesized (`synth_cells` in runs/signoff.csv), 71,983 placed | r24 |
-| macro area | >= 2,091,000 um2 | 2,091,717 um2 | r24 |
-| static IR drop | 3% per rail | 0.20% | r24 |
-| scan | full scan, 8 chains | 8 chains shift on the final netlist (`make scan-sim`), every gate held open by `scan_en` | r24 |
-| four-state after reset | no unknown control output | passes on the synthesized and the final netlist | r24 |
-| bench | 12 runs, all pass | 12 pass, RTL and both netlists | r24 (signoff `bench`, `gatesim`) |
-| coverage | 90% lines and branches | 100% lines, 99.0% branches | r24 |
-| mutants | 26 of 30, 14 of 20 control | 26 of 30, 20 of 20 (four survivors, listed below) | r24 |
-| clock gating | idle lanes and units gated | lane gates (`make lane-gating`), ten unit gates and seven SRAM gates (`make unit-gating`, open fraction, selected-only SRAM edges, clock phase) on the RTL and the final netlist, each with its stuck-enable plant | r24 |
-| hand-off views | GDS, LEF, netlists, Liberty and SPEF per corner, SDC per mode and corner | `make handoff` with its checks | r24 |
-| sign-off, both modes | SIGNOFF PASS | SIGNOFF PASS (29 passed, lock and power goal included; frozen, rebuilt, levels, faults and record not applicable); `make signoff` 28 of 29 steps, `make sram-pin-slew` fails | r24 at 73bbd99 |
-| release | nothing open | not run on r24; at release 1.2, SIGNOFF PASS with `--release` (30 passed, record 20 of 20) | r23 at 55fdd36 |
+| logic cells | about 40,000 (the requirements' estimate; the specification's limit is 80,000) | 63,961 synthesized (`synth_cells` in runs/signoff.csv), 71,979 placed | r26 |
+| macro area | >= 2,091,000 um2 | 2,091,717 um2 | r26 |
+| static IR drop | 3% per rail | 0.20% | r26 |
+| scan | full scan, 8 chains | 8 chains shift on the final netlist (`make scan-sim`), every gate held open by `scan_en` | r26 |
+| four-state after reset | no unknown control output | passes on the synthesized and the final netlist | r26 |
+| bench | 12 runs, all pass | 12 pass, RTL and both netlists | r26 (signoff `bench`, `gatesim`) |
+| coverage | 90% lines and branches | 100% lines, 99.0% branches | r26 |
+| mutants | 26 of 30, 14 of 20 control | 26 of 30, 20 of 20 (four survivors, listed below) | r26 |
+| clock gating | idle lanes and units gated | lane gates (`make lane-gating`), ten unit gates and seven SRAM gates (`make unit-gating`, open fraction, selected-only SRAM edges, clock phase) on the RTL and the final netlist, each with its stuck-enable plant | r26 |
+| hand-off views | GDS, LEF, netlists, Liberty and SPEF per corner, SDC per mode and corner | `make handoff` with its checks | r26 |
+| sign-off, both modes | SIGNOFF PASS | SIGNOFF PASS (29 passed, lock and power goal included; frozen, rebuilt, levels, faults and record not applicable); `make signoff` 29 of 29 steps | r26 at 70bc7bf |
+| release | nothing open | SIGNOFF PASS with `--release` (30 passed, record 20 of 20), on r26's database in its checkout (the command does not judge the `tool:` row of `signoff/pending`, which stays open); at release 1.2, the same on r23's | r26 at 70bc7bf |
 
 Every timing figure that rests on the SRAM models is an estimate, because the
 kit's SRAM Liberty is typical only, and so is the SRAMs' power.
 
-CI (`.ci/run` with an empty HOME, in a fresh clone) passed at 73bbd99, the
-commit that run r24 finished at: 8 of 8 steps in 40 minutes at 4 jobs (and at
-b1b7fef before it, 37 minutes, and at the release commit 55fdd36). The
-records commit that follows changes only documents, run records,
-`runs/signoff.csv`, `runs/routed.png` and `signoff/pending`, and CI was not
-run on it.
+CI (`.ci/run` with an empty HOME, in a fresh clone) passed at 70bc7bf, the
+commit that run r26 built: 8 of 8 steps in 37 minutes at 4 jobs (and at
+73bbd99 and b1b7fef before it, and at the release commit 55fdd36).
+The records commits after it change only documents, run records,
+`runs/signoff.csv`, `runs/routed.png` and `signoff/pending`.
 
 ### Open and known weaknesses
 
-- Two chirp-table SRAM address pins reach 0.725 and 0.616 ns at
-  ss_100C_1v60 against 0.5 ns (see Status); `make sram-pin-slew` fails, and
-  the item is a row of `signoff/pending`. The sign-off command cannot hold
-  these pins to 0.5 ns (the `tool:` row), so that limit rests on the
-  project's check.
-- `signoff run --release` was not run on run r24's database.
-- Hold at ff_n40C_1v95 is +0.081 ns (r23: +0.089 ns); the repair stage repairs hold to a
+- The sign-off command cannot hold the SRAM address and mask pins to
+  0.5 ns (the `tool:` row of `signoff/pending`), so that limit rests on the
+  project's check, `make sram-pin-slew`. Its worst pin keeps 0.056 ns to the
+  limit at ss_100C_1v60 (a 456 um net with 66 antenna diodes). Its planted
+  case lowers the limit; it plants no slow pin.
+- Hold at ff_n40C_1v95 is +0.075 ns (r24: +0.081 ns, r23: +0.089 ns), and setup at
+  ss_100C_1v60 +1.26 ns (r24: +1.34 ns); the repair stage repairs hold to a
   margin of 0.05 ns on the extracted database, so that margin is all the flow
   keeps.
 - Four mutants survive the sign-off command's mutant check (26 of 30 caught,
