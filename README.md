@@ -126,7 +126,8 @@ CI (`.ci/run` with an empty HOME, in a fresh clone) passed at 70bc7bf, the
 commit that run r26 built: 8 of 8 steps in 37 minutes at 4 jobs (and at
 73bbd99 and b1b7fef before it, and at the release commit 55fdd36).
 The records commits after it change only documents, run records,
-`runs/signoff.csv`, `runs/routed.png` and `signoff/pending`.
+`runs/signoff.csv`, `runs/routed.png` and `signoff/pending`; CI passed again
+at 3097dec, the records of run r26 (8 of 8 steps in 35 minutes).
 
 ### Open and known weaknesses
 
